@@ -54,7 +54,9 @@ nothing. Its partial correlation of sub-block ``k = 0 .. 31`` is
 ``P_h[k] = sum over c = 32k .. 32k+31 of a[c mod 64] x[2c + d_h]``
 
 in 14-bit two's complement for I and Q. It cannot overflow, since 32 x 128 =
-4,096. The sum is dumped when chip ``32k + 31`` has been added and written to
+4,096. A hypothesis with ``d_h < 0`` misses the first chips of sub-block 0,
+whose sum would then be centred later than the others and bias the rate and
+Doppler, so its ``P_h[0]`` is dumped as zero and adds no energy. The sum is dumped when chip ``32k + 31`` has been added and written to
 the bank macro ``K`` at word ``32h + k`` as ``{Q, I}``, each sign-extended to
 16 bits. The hypothesis energy is
 
@@ -138,10 +140,16 @@ values are normalized as the lag products, to 2^9 (``s = max(0, bitlen(M) -
 of sub-block 0 (sample 31) in units of 2^-12 cycle per sub-block. The record
 refers it to the first preamble chip:
 
-``R_rec = 16 e_r`` and ``F_rec = 2^14 e_f - 31744 e_r`` (both in 2^-32 units).
+``R_rec = 16 e_r`` and ``F_rec = 2^14 e_f - 496 e_r`` (both in 2^-32 units).
 
-The Doppler range is ``|f| <= 0.4`` cycle per sub-block, where the loss of a
-sub-block's coherent sum stays under 2.5 dB.
+The correction is ``31 R_rec``, because sub-block 0 holds the samples
+``n' = 0, 2, .. 62`` and its phase is that of sample 31.
+
+The Doppler range is ``|f| <= 0.4`` cycle per sub-block at sub-block 0, where
+the loss of a sub-block's coherent sum stays under 2.5 dB, provided that the
+Doppler of the last preamble sub-block (``f + 31 r``) also stays within half a
+cycle per sub-block. Beyond that the sums of the late sub-blocks cancel and
+the rate estimate is off by a bin or more.
 
 Re-despreader
 ~~~~~~~~~~~~~
@@ -166,9 +174,15 @@ and the phase accumulator advances one sample per cycle:
 Timing loop: with ``e = |Em >> 3|^2`` and ``l = |Lm >> 3|^2`` (each the sum of
 the two squared components), ``move_m = +1`` if ``l - e > (l + e) >> DEAD_ZONE``,
 ``-1`` if ``e - l > (l + e) >> DEAD_ZONE``, else 0. Then ``p_0 = p_1 = 0`` and
-``p_(m+2) = clamp(p_(m+1) + move_m, -PROMPT_LIMIT, PROMPT_LIMIT)``. The
+``p_(m+2) = clamp(p_m + move_m, -PROMPT_LIMIT, PROMPT_LIMIT)``. The
 decision of symbol ``m`` applies two symbols later, because symbol ``m+1``
-shares its first sample with the last of symbol ``m``. Two sets of early,
+shares its first sample with the last of symbol ``m``, and it is added to the
+position at which it was made, so even and odd symbols form two first-order
+loops. Adding it to ``p_(m+1)`` instead overshoots: at an integer offset the
+late sample carries the prompt's chip, every symbol asks for a move, and two
+moves in flight carried a third of the symbols onto a neighbouring chip. With
+this rule the prompt can only alternate between the two samples of the right
+chip. Two sets of early,
 prompt and late sums take turns, so a sample that serves two symbols (up to
 three when the prompt steps back) is used by both.
 
@@ -179,10 +193,13 @@ word 3,076.
 Accuracy
 ~~~~~~~~
 
-With per-sample signal-to-noise ratio of 0 dB (signal amplitude 20 and
-Gaussian noise of 20 RMS per component) and any ``d`` from ``-N_HYP/2`` to
-``N_HYP/2 - 1``, Doppler within the range above and rate within the range
-above, the model must give:
+With a per-sample signal-to-noise ratio of 0 dB (complex signal amplitude
+28.28, that is 20 per component, and Gaussian noise of 20 RMS per component),
+any ``d`` from ``-N_HYP/2`` to ``N_HYP/2 - 1``, Doppler within the range above
+and rate within the range above, the model must give the figures below. The
+noisy figures are RMS errors over at least 400 bursts. The worst burst lies
+at about three times the RMS figure, so it is printed and not held to the
+tolerance.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +207,7 @@ above, the model must give:
    * - Figure
      - Tolerance
    * - code offset
-     - exact
+     - ``d`` or ``d + 1``, which sample the same chip
    * - Doppler rate
      - within 2^-13 cycle per sub-block squared
    * - Doppler at the first chip

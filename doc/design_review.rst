@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. Each finding below changed the plan, and
+each has a test or a run of this project that covers it. The second table
+holds cases found later by reading the plan and the requirements, and what
+became of each.
+
+Findings of the plan review
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - An 8-bit checked adder with kept check wires came out of Yosys and ABC
+       with its error output tied to 0, and with an injection XOR the error
+       became the OR of the injection bits. A stuck carry was never flagged
+       and equivalence still passed.
+     - Check carries, their inverters and the double-rail checker are kit
+       cells instantiated with keep attributes.
+     - ``scripts/check_checker.py`` on the synthesized and routed netlists;
+       bench run ``test=inject``
+   * - R2
+     - high
+     - At the most positive offset the last prompt and late samples fall in
+       beats 3,072 and later, which would select a seventh buffer macro that
+       does not exist.
+     - The buffer returns zero for words outside 0 to 3,071, and the model
+       does the same. The prompt moves at most ``PROMPT_LIMIT`` samples.
+     - bench runs ``test=offset_min`` and ``test=offset_max``
+   * - R3
+     - high
+     - A 256x32 macro turned by 90 degrees has its met4 supply rails parallel
+       to the met5 straps, so no strap reaches them.
+     - Every macro is placed unrotated. ``F0`` and ``F1`` stand side by side
+       (R0 and MY).
+     - ``scripts/check_floorplan.py`` (orientation); sign-off checks
+       ``macros`` and ``grid``
+   * - R4
+     - high
+     - With buffers every 400 um and macro pins hung on the register taps, a
+       sink 3.3 mm from the clock pin arrives near 3.9 ns and macros arrive
+       about 1 ns before their registers.
+     - Trunk segments of 600 to 800 um, a delayed tap buffer for each macro
+       pin, taps balanced by script, and a trial tree at the floorplan stage.
+     - ``scripts/clock_tree_report.tcl`` on the trial tree and on every
+       routed run
+   * - R5
+     - high
+     - In revision B one logic region holding the bank, control,
+       re-despreader and buffer logic started at 67%, above what met1 to met4
+       can route.
+     - Regions are budgeted from each unit's cell count, at most about 60% in
+       revision B, and a revision B trial runs through global route.
+     - per-region density in the placement report; revision B trial record in
+       ``runs/``
+   * - R6
+     - medium
+     - The first north row needed 2,329 um of a 2,330 um core, and with 40 um
+       gaps only. At the estimated cell area the row does not fit.
+     - The outline follows from the trial synthesis's real area, with 60 um
+       gaps, and another arrangement is chosen where the row does not fit.
+     - trial synthesis record in ``runs/``; derivation in :doc:`floorplan`
+   * - R7
+     - medium
+     - A pin register on ``clk_lite_en`` opens the lite clock gate one cycle
+       late, so ``clk_lite`` rises on the fabric clock's falling edge and an
+       AXI4-Lite input has 0.03 ns inside the block. Neither timing nor a
+       zero-delay bench sees it.
+     - ``clk_lite_en`` drives the gate's enable directly, with a budget
+       against ``clk``.
+     - bench assertion that AXI4-Lite outputs change only at the modelled
+       fabric clock's rising edges, seen to fail with the enable delayed by a
+       cycle
+   * - R8
+     - medium
+     - Hypotheses with positive offsets finish their last sub-block in
+       payload beats, so choosing the strongest at beat 1,023 reads stale
+       words of ``K``.
+     - The estimator starts when the last of the ``N_HYP x 32`` dumps has
+       been written and summed.
+     - bench run ``test=gap``: an input gap after the preamble with the
+       strongest hypothesis at the most positive offset
+   * - R9
+     - medium
+     - Revision A is taller than B, and a full-width met5 strap in the top
+       strip of A ends on the east and west edges of A only, so the kept
+       edges of the two abstracts differ.
+     - No pin, signal or supply, lies in the top 5% of revision A, and the
+       met5 straps are laid from the south edge with the same pitch and
+       offset in both revisions.
+     - ``scripts/check_floorplan.py`` (no pin in the top 5%); the abstract
+       comparison at hand-off
+
+Later cases
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - Id
+     - Case
+     - Outcome
+     - Covered by
+   * - S1
+     - The Doppler handed to the re-despreader had no reference time. With a
+       nonzero rate, a re-despreader loaded with the preamble's Doppler
+       turns every payload symbol further than the last.
+     - Fixed in the specification and model. The record's Doppler refers to
+       the first preamble chip of the strongest hypothesis, and the
+       re-despreader's phase is that of sample ``n' = 2047`` when it starts.
+     - ``model/check_accuracy.py`` (residual payload phase at large rates of
+       both signs); bench run ``test=edges``
+   * - S2
+     - A rate taken from a whole bin of adjacent lag products is wrong by up
+       to half a bin, which leaves about six turns of phase across the
+       payload.
+     - Fixed. Lag products over 16 sub-blocks give 16 times the resolution,
+       within a stated rate range, and both peaks are interpolated to a
+       sixteenth of a bin.
+     - ``model/check_accuracy.py`` at half-bin rates
+   * - S3
+     - An asynchronous reset of one domain clears its flip-flops at any time
+       relative to the other domain's clock, so a configuration copy or an
+       event crossing can see a mixture of old and reset values.
+     - Fixed. Both resets are synchronized in their own domain, asserted and
+       released, and act synchronously.
+     - bench run ``test=resets``, which asserts each reset at each phase of
+       a ``clk`` to ``clk_lite`` transfer
+   * - S4
+     - After ``rst_n`` alone in mid-burst, the rest of the burst could hang
+       the input or be taken as a new burst, and the output packet is cut
+       before ``m_axis_tlast``.
+     - Fixed in the specification. The idle block accepts and discards beats
+       until ``s_axis_tuser``, and the receiver drops a partial packet on
+       ``rst_n``.
+     - bench run ``test=resets``, with a source that continues through the
+       reset
