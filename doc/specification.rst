@@ -183,8 +183,10 @@ late sample carries the prompt's chip, every symbol asks for a move, and two
 moves in flight carried a third of the symbols onto a neighbouring chip. With
 this rule the prompt can only alternate between the two samples of the right
 chip. Two sets of early,
-prompt and late sums take turns, so a sample that serves two symbols (up to
-three when the prompt steps back) is used by both.
+prompt and late sums take turns, so a sample that serves two symbols is used
+by both. Neighbouring symbols share one sample when their positions are
+equal, and up to ``2 PROMPT_LIMIT + 1`` when the odd loop sits behind the
+even one, but no sample serves three symbols.
 
 Sample positions outside words 0 to 3,071 read as zero, in the RTL and the
 model alike. At ``d* = 7`` and ``p = 3`` the last late sample is 6,153, in
