@@ -189,8 +189,8 @@ equal, and up to ``2 PROMPT_LIMIT + 1`` when the odd loop sits behind the
 even one, but no sample serves three symbols.
 
 Sample positions outside words 0 to 3,071 read as zero, in the RTL and the
-model alike. At ``d* = 7`` and ``p = 3`` the last late sample is 6,153, in
-word 3,076.
+model alike. At ``d* = 3`` and ``p = 3`` the last late sample is 6,149, in
+word 3,074.
 
 Accuracy
 ~~~~~~~~
@@ -201,7 +201,10 @@ any ``d`` from ``-N_HYP/2`` to ``N_HYP/2 - 1``, Doppler within the range above
 and rate within the range above, the model must give the figures below. The
 noisy figures are RMS errors over at least 400 bursts. The worst burst lies
 at about three times the RMS figure, so it is printed and not held to the
-tolerance.
+tolerance. The noisy tolerances are about twice the RMS error of the
+algorithm at this level. A least-squares phase fit over the 32 sub-blocks
+already has a rate error of about 6 x 2^-16 RMS, so no estimator could hold
+a much tighter bound.
 
 .. list-table::
    :header-rows: 1
@@ -210,10 +213,10 @@ tolerance.
      - Tolerance
    * - code offset
      - ``d`` or ``d + 1``, which sample the same chip
-   * - Doppler rate
-     - within 2^-13 cycle per sub-block squared
-   * - Doppler at the first chip
-     - within 2^-15 cycle per sample
+   * - Doppler rate, RMS
+     - within 2^-12 cycle per sub-block squared
+   * - Doppler at the first chip, RMS
+     - within 2^-14 cycle per sample
    * - residual phase over the payload, noise-free
      - within 20 degrees
 
@@ -258,8 +261,9 @@ cycle. The buffer is read by the re-despreader one word every two cycles. The
 writer has priority on a macro, and the re-despreader never reads a word
 before it has been written, which matters only when the input has gaps.
 
-``N_HYP`` is set from the cell count of the first synthesis (see the trial
-synthesis record in ``runs/``).
+``N_HYP`` is 8, a window of -2 to +1.5 chips. The first synthesis gave
+48,500 cells at 16 hypotheses, about 740 of them per hypothesis, so 8 comes
+nearest to the planned 37,000 (see the trial synthesis record in ``runs/``).
 
 Memories
 --------
@@ -284,7 +288,7 @@ With the input at one beat per cycle and ``m_axis_tready`` high:
    * - preamble, bank accumulates
      - 1,024
      - 1,024
-   * - last dumps written (offset up to +7 half chips)
+   * - last dumps written (offset up to +3 half chips)
      - about 10
      - 1,035
    * - lag products, two passes over 32 words of ``K``

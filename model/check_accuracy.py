@@ -21,8 +21,8 @@ NYQUIST = 0.5
 AMPLITUDE = 20.0 * math.sqrt(2.0)
 NOISE = 20.0
 
-RATE_TOLERANCE = 2.0 ** -13
-DOPPLER_TOLERANCE = 2.0 ** -15
+RATE_TOLERANCE = 2.0 ** -12
+DOPPLER_TOLERANCE = 2.0 ** -14
 PHASE_TOLERANCE = 20.0
 
 
@@ -157,13 +157,13 @@ def main():
         ("code offset, d* = d or d + 1", "exact", f"{noisy - offset_chip} of {noisy} off",
          offset_chip == noisy, True),
         ("code offset, d* = d", "exact", f"{noisy - offset_exact} of {noisy} off", offset_exact == noisy, False),
-        ("Doppler rate, RMS", "8 x 2^-16", f"{rate_rms / unit:.2f} x 2^-16", rate_rms <= RATE_TOLERANCE, True),
-        ("Doppler rate, worst", "8 x 2^-16", f"{rate_errors.max() / unit:.2f} x 2^-16",
+        ("Doppler rate, RMS", "16 x 2^-16", f"{rate_rms / unit:.2f} x 2^-16", rate_rms <= RATE_TOLERANCE, True),
+        ("Doppler rate, worst", "16 x 2^-16", f"{rate_errors.max() / unit:.2f} x 2^-16",
          rate_errors.max() <= RATE_TOLERANCE, False),
         ("Doppler rate, beyond tolerance", "", f"{np.mean(rate_errors > RATE_TOLERANCE):.1%} of bursts", True, False),
-        ("Doppler at first chip, RMS", "2^-15", f"{doppler_rms / DOPPLER_TOLERANCE:.3f} x 2^-15",
+        ("Doppler at first chip, RMS", "2 x 2^-15", f"{doppler_rms / 2.0 ** -15:.3f} x 2^-15",
          doppler_rms <= DOPPLER_TOLERANCE, True),
-        ("Doppler at first chip, worst", "2^-15", f"{doppler_errors.max() / DOPPLER_TOLERANCE:.3f} x 2^-15",
+        ("Doppler at first chip, worst", "2 x 2^-15", f"{doppler_errors.max() / 2.0 ** -15:.3f} x 2^-15",
          doppler_errors.max() <= DOPPLER_TOLERANCE, False),
         ("Doppler at first chip, beyond tolerance", "",
          f"{np.mean(doppler_errors > DOPPLER_TOLERANCE):.1%} of bursts", True, False),

@@ -20,7 +20,7 @@ FFT_POINTS = 256
 FFT_PASSES = 8
 SYMBOLS = 128
 SPREAD_CHIPS = 16
-DEFAULT_N_HYP = 16
+DEFAULT_N_HYP = 8
 TRACK_RESET = 0x22
 
 # test codes: a 63-chip m-sequence (x^6 + x^5 + 1) with one chip added, and a

@@ -40,9 +40,9 @@ def cases(n_hyp):
     high = n_hyp // 2 - 1
     return [
         Case("workload", 0x22, THRESHOLD, [
-            BurstSpec(-5, 0.12, 300, 40, 12, 101),
+            BurstSpec(-4, 0.12, 300, 40, 12, 101),
             BurstSpec(2, -0.31, -900, 40, 12, 102),
-            BurstSpec(6, 0.27, -1400, 40, 12, 103),
+            BurstSpec(3, 0.27, -1400, 40, 12, 103),
             BurstSpec(-1, -0.05, 1100, 40, 12, 104),
         ]),
         Case("offset_min", 0x22, 0, [BurstSpec(low, 0.1, 200, 60, 4, 201, hypothesis=0)]),
@@ -52,7 +52,7 @@ def cases(n_hyp):
             BurstSpec(-2, -0.4, RATE_LIMIT, 40, 8, 402),
         ]),
         Case("weak", 0x22, THRESHOLD, [BurstSpec(1, 0.05, 100, 6, 6, 501)]),
-        Case("tracking", 0x21, 0, [BurstSpec(2.5, 0.08, -150, 50, 6, 601, drift=2.0)]),
+        Case("tracking", 0x21, 0, [BurstSpec(1.5, 0.08, -150, 50, 6, 601, drift=2.0)]),
     ]
 
 

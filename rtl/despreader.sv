@@ -1,6 +1,6 @@
 // Burst despreader with polynomial-phase Doppler estimation
 module despreader #(
-    parameter int N_HYP = 16
+    parameter int N_HYP = 8
 ) (
     input  logic        clk,
     input  logic        rst_n,
