@@ -55,11 +55,25 @@
       "tb/despreader_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=offset_min",
+      "+test=offset_max",
+      "+test=gap",
+      "+test=stress +seed=1",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=registers",
+      "+test=inject +seed=1",
+      "+test=weak",
+      "+test=edges",
+      "+test=tracking"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/despreader_model.py",

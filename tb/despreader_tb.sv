@@ -958,7 +958,12 @@ module despreader_tb;
         gap_longest = 6;
         backpressure_percent = 30;
         lite_ready_random = 1'b1;
-        for (int round = 0; round < 2; round++) begin
+        for (int round = 0; round < 3; round++) begin
+            // A slow source, so that the re-despreader catches up with the writer
+            if (round == 2) begin
+                gap_percent = 100;
+                gap_longest = 12;
+            end
             void'(push_filler(1 + random_below(MAIN_STREAM, 40), 1'b0));
             stray_beat = (round == 0) ? 1100 + random_below(MAIN_STREAM, 1900) : -1;
             job = push_burst(round % case_bursts);
@@ -1123,6 +1128,7 @@ module despreader_tb;
         end
         lite_write(12'h01C, 32'hFFFF_FFFF);
         expect_register(12'h01C, 32'h0, "write to an unmapped address");
+        expect_lite_reset_values("after writes to read-only and unmapped addresses");
         lite_write(PRE_CODE0 | 12'h2, 32'h1234_5678);
         expect_register(PRE_CODE0 | 12'h3, 32'h1234_5678, "address bits 1:0");
         expect_register(PRE_CODE0, 32'h1234_5678, "address bits 1:0");
