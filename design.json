@@ -85,8 +85,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/constraints/func.sdc",
-      "flow/constraints/shift.sdc"
+      "flow/constraints/func.sdc"
     ]
   },
   "goal": {

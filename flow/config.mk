@@ -1,0 +1,71 @@
+# Flow settings of the burst despreader, by stage
+
+# Design
+export DESIGN := despreader
+export REVISION ?= a
+export BUILD_DIR ?= build/$(REVISION)
+export THREADS := 4
+
+# Kit
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+export TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+export CELL_LEF := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+export MACRO_LEFS := $(KIT)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	$(KIT)/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+export CELL_LIB_DIR := $(KIT)/sky130_fd_sc_hd/lib
+export MACRO_LIB_SOURCES := $(KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+	$(KIT)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+export MACRO_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+export SLOW_CORNER := ss_100C_1v60
+export TYPICAL_CORNER := tt_025C_1v80
+export FAST_CORNER := ff_n40C_1v95
+export DONT_USE := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+
+# Synthesis
+export SYNTH_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(SLOW_CORNER).lib
+export SYNTH_DONT_USE := $(DONT_USE) sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__edfxtp_* \
+	sky130_fd_sc_hd__dfxbp_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
+export ABC_SCRIPT := flow/abc_delay.script
+export ABC_DELAY_PS := 13333
+export SYNTH_UNITS := control sample_buffer despreader_bank estimator redespreader
+export CHECKER_CELLS := sky130_fd_sc_hd__maj3_1 sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__a22o_1
+export TIE_CELL := sky130_fd_sc_hd__conb_1
+
+# Scan
+export SCAN_CHAINS := 8
+
+# Floorplan
+export CORE_UTILIZATION := 40
+export ASPECT_RATIO := 1.5
+export DIE_MARGIN := 20
+export NORTH_STRIP_PCT := 5
+export SITE := unithd
+export MACRO_GAP := 60
+export MACRO_HALO := 3
+export TAP_CELL := sky130_fd_sc_hd__tapvpwrvgnd_1
+export TAP_DISTANCE := 14
+
+# Power grid
+export POWER_NET := VPWR
+export GROUND_NET := VGND
+export STRAP_MET4_PITCH := 55.2
+export STRAP_MET4_OFFSET := 27.6
+export STRAP_MET5_PITCH := 54.4
+export STRAP_MET5_OFFSET := 27.2
+export STRAP_WIDTH := 1.6
+
+# Pins
+export PIN_LAYER_HORIZONTAL := met3
+export PIN_LAYER_VERTICAL := met2
+
+# Placement and routing layers
+export MIN_ROUTING_LAYER := met1
+export MAX_ROUTING_LAYER := met4
+export PLACE_DENSITY := 0.62
+export PLACE_BINS := 256
+
+# Clock tree trial
+export TREE_MAX_LATENCY_NS := 3.5
+export TREE_MAX_SKEW_NS := 0.7
+export TREE_ROOT_BUFFER := sky130_fd_sc_hd__clkbuf_16
+export TREE_BUFFERS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16

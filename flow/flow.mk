@@ -1,0 +1,114 @@
+# Flow rules, run from the repository's root. A stage runs again when the
+# content of its scripts, settings or previous checkpoint changes: each stage
+# has a stamp that lists their hashes and is rewritten only when they change.
+
+include flow/config.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+RTL_FILES := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(sort $(wildcard rtl/*.sv)))
+export RTL_FILES
+
+# Revision B takes revision A's netlist
+export NETLIST := build/a/1_synth.v
+export MACRO_LIBS := $(addprefix build/views/,$(notdir $(MACRO_LIB_SOURCES)))
+
+STAMPS := $(BUILD_DIR)/stamps
+LOGS := $(BUILD_DIR)/logs
+OPENROAD := openroad -no_init -no_splash -exit
+PYTHON_EXE ?= python3
+
+FORCE:
+
+# $(call stamp,settings): the hashes of the prerequisites and the named settings
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(foreach v,$(1),echo '$(v)=$($(v))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# $(call stage,script,log): one OpenROAD session
+define stage
+	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	$(OPENROAD) flow/scripts/$(1).tcl 2>&1 | tee $(LOGS)/$(2).log
+endef
+
+# SRAM views for the flow, without the input slew limit that stops repair
+build/views/%.lib: $(KIT)/sky130_sram_macros/lib/%.lib
+	@mkdir -p $(@D)
+	{ echo "/* Generated from $< by flow/flow.mk without max_transition */"; sed '/max_transition *: *0.04 *;/d' $<; } > $@
+
+# 1 Synthesis
+build/a/stamps/synth: $(RTL_FILES) flow/synth.tcl $(ABC_SCRIPT) $(MACRO_LIBS) FORCE
+	$(call stamp,SYNTH_LIB ABC_DELAY_PS SYNTH_UNITS SYNTH_DONT_USE TIE_CELL)
+
+build/a/1_synth.v: build/a/stamps/synth
+	@mkdir -p build/a/logs
+	BUILD_DIR=build/a yosys -c flow/synth.tcl > build/a/logs/1_synth.log 2>&1 || { tail -20 build/a/logs/1_synth.log; exit 1; }
+	@cat build/a/synth_cells.txt
+
+# 2 Scan replacement and outline
+$(STAMPS)/floorplan: $(NETLIST) $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/floorplan.tcl FORCE
+	$(call stamp,REVISION DONT_USE CHECKER_CELLS SCAN_CHAINS CORE_UTILIZATION ASPECT_RATIO DIE_MARGIN NORTH_STRIP_PCT SITE)
+
+$(BUILD_DIR)/2_1_floorplan.odb: $(STAMPS)/floorplan
+	$(call stage,floorplan,2_1_floorplan)
+
+# 2 Macros and halos
+$(STAMPS)/macros: $(BUILD_DIR)/2_1_floorplan.odb flow/scripts/load.tcl flow/scripts/macros.tcl FORCE
+	$(call stamp,MACRO_GAP MACRO_HALO)
+
+$(BUILD_DIR)/2_2_macros.odb: $(STAMPS)/macros
+	$(call stage,macros,2_2_macros)
+
+# 2 Taps
+$(STAMPS)/tapcell: $(BUILD_DIR)/2_2_macros.odb flow/scripts/load.tcl flow/scripts/tapcell.tcl FORCE
+	$(call stamp,TAP_CELL TAP_DISTANCE MACRO_HALO)
+
+$(BUILD_DIR)/2_3_tapcell.odb: $(STAMPS)/tapcell
+	$(call stage,tapcell,2_3_tapcell)
+
+# 3 Power grid
+$(STAMPS)/pdn: $(BUILD_DIR)/2_3_tapcell.odb flow/scripts/load.tcl flow/scripts/pdn.tcl FORCE
+	$(call stamp,POWER_NET GROUND_NET MACRO_MASTERS STRAP_WIDTH STRAP_MET4_PITCH STRAP_MET4_OFFSET STRAP_MET5_PITCH STRAP_MET5_OFFSET)
+
+$(BUILD_DIR)/3_pdn.odb: $(STAMPS)/pdn
+	$(call stage,pdn,3_pdn)
+
+# 4 Pins
+$(STAMPS)/pins: $(BUILD_DIR)/3_pdn.odb flow/scripts/load.tcl flow/scripts/pins.tcl FORCE
+	$(call stamp,PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL)
+
+$(BUILD_DIR)/4_pins.odb: $(STAMPS)/pins
+	$(call stage,pins,4_pins)
+
+# 5 Placement
+$(STAMPS)/place: $(BUILD_DIR)/4_pins.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/place.tcl \
+		flow/constraints/func.sdc FORCE
+	$(call stamp,DONT_USE PLACE_DENSITY PLACE_BINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLOW_CORNER)
+
+$(BUILD_DIR)/5_place.odb: $(STAMPS)/place
+	$(call stage,place,5_place)
+
+# Picture of the placement
+$(BUILD_DIR)/5_place.png: $(BUILD_DIR)/5_place.odb flow/scripts/picture.py
+	$(PYTHON_EXE) flow/scripts/picture.py $(BUILD_DIR)/5_place.def $@
+
+# Floorplan facts of the placement, for scripts/check_floorplan.py
+$(BUILD_DIR)/reports/floorplan.json: $(BUILD_DIR)/5_place.odb flow/scripts/floorplan_report.tcl
+	$(call stage,floorplan_report,floorplan_report)
+
+# Trial clock tree on the placement
+$(STAMPS)/tree_trial: $(BUILD_DIR)/5_place.odb $(MACRO_LIBS) flow/scripts/tree_trial.tcl flow/constraints/func.sdc FORCE
+	$(call stamp,DONT_USE TREE_ROOT_BUFFER TREE_BUFFERS)
+
+$(BUILD_DIR)/6_tree_trial.odb: $(STAMPS)/tree_trial
+	$(call stage,tree_trial,6_tree_trial)
+
+# Insertion delay and skew of the trial tree at each corner
+TREE_CORNERS := $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
+$(BUILD_DIR)/reports/6_tree_trial_%.txt: $(BUILD_DIR)/6_tree_trial.odb scripts/clock_tree_report.tcl
+	TREE_ODB=$< TREE_CORNER=$* $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $@.log
+	@grep '^corner' $@.log > $@

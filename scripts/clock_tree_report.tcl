@@ -1,0 +1,72 @@
+# Clock insertion delay and skew of a database at one corner, against the
+# specification's limits. The environment gives the database (TREE_ODB), the
+# corner (TREE_CORNER) and the limits (TREE_MAX_LATENCY_NS, TREE_MAX_SKEW_NS).
+
+set_thread_count 4
+read_db $::env(TREE_ODB)
+set corner $::env(TREE_CORNER)
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+foreach lib $::env(MACRO_LIBS) {
+    read_liberty $lib
+}
+read_sdc flow/constraints/func.sdc
+set_propagated_clock [all_clocks]
+if {[info exists ::env(TREE_SPEF)] && $::env(TREE_SPEF) ne ""} {
+    read_spef $::env(TREE_SPEF)
+} else {
+    set_wire_rc -signal -layer met2
+    set_wire_rc -clock -layer met3
+    estimate_parasitics -placement
+}
+
+# Latest arrival of the rising clock edge at a pin, from the clock's own edge
+proc latest_arrival {pin} {
+    set latest {}
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} continue
+        set edge [[sta::find_clock $clock] time rise]
+        set time [expr {[$path arrival] - $edge}]
+        if {$latest eq "" || $time > $latest} { set latest $time }
+    }
+    $paths finish
+    return $latest
+}
+
+# Arrivals are searched once before they are read
+sta::worst_slack_cmd max
+
+# Every register and macro clock pin that the clock reaches; the SRAMs'
+# unused port 1 is tied and left out
+set sinks 0
+set latest {}
+set earliest {}
+foreach pin [all_registers -clock_pins] {
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
+    set time [latest_arrival $pin]
+    if {$time eq ""} {
+        error "[get_full_name $pin] takes no propagated clock"
+    }
+    incr sinks
+    set name [get_full_name $pin]
+    if {$latest eq "" || $time > [lindex $latest 0]} { set latest [list $time $name] }
+    if {$earliest eq "" || $time < [lindex $earliest 0]} { set earliest [list $time $name] }
+}
+set insertion [sta::time_sta_ui [lindex $latest 0]]
+set skew [sta::time_sta_ui [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
+puts [format "corner %s: %d sinks, insertion %.3f ns at %s, earliest %.3f ns at %s, skew %.3f ns" \
+    $corner $sinks $insertion [lindex $latest 1] [sta::time_sta_ui [lindex $earliest 0]] [lindex $earliest 1] $skew]
+
+set failed {}
+if {$insertion > $::env(TREE_MAX_LATENCY_NS)} {
+    lappend failed [format "insertion %.3f ns over %.3f ns" $insertion $::env(TREE_MAX_LATENCY_NS)]
+}
+if {$skew > $::env(TREE_MAX_SKEW_NS)} {
+    lappend failed [format "skew %.3f ns over %.3f ns" $skew $::env(TREE_MAX_SKEW_NS)]
+}
+if {[llength $failed]} {
+    error "clock tree at $corner: [join $failed {, }]"
+}
+puts "clock tree at $corner: within limits"
