@@ -112,3 +112,8 @@ TREE_CORNERS := $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
 $(BUILD_DIR)/reports/6_tree_trial_%.txt: $(BUILD_DIR)/6_tree_trial.odb scripts/clock_tree_report.tcl
 	TREE_ODB=$< TREE_CORNER=$* $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $@.log
 	@grep '^corner' $@.log > $@
+
+# Later stages, each in a file of its own
+-include flow/scan.mk
+-include flow/cts.mk
+-include flow/route.mk

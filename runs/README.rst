@@ -1,0 +1,67 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at ss_100C_1v60 for
+setup and at the slow corner with ideal clocks for hold unless a record says
+otherwise; area is the standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`trial_synthesis` (16 hypotheses)
+     - a7697c9
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 329,530
+   * - :doc:`trial_synthesis` (8 hypotheses)
+     - 28dfe42
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 284,224
+   * - :doc:`placement_a`, density 0.72
+     - 28dfe42
+     - placement
+     - +1.135
+     - 0
+     - +0.132
+     - not run
+     -
+     - 330,013
+   * - :doc:`placement_a`, density 0.62
+     - 7fbdb7c
+     - placement
+     - +1.311
+     - 0
+     - +0.138
+     - not run
+     -
+     - 340,980
+   * - :doc:`clock_tree_trial`
+     - 7fbdb7c
+     - trial tree
+     -
+     -
+     -
+     -
+     -
+     -
+
+Records without layout: :doc:`model_accuracy` (the model against the
+specification) and :doc:`mutants` (bench, coverage and mutants).
