@@ -412,8 +412,8 @@ Special cases:
      - the re-despreader stops when its output buffer is full and continues
        when the receiver is ready
    * - ``rst_n`` during a burst
-     - the burst is abandoned: ``m_axis_tvalid`` falls within two cycles of
-       ``rst_n`` falling, so a packet can end without ``m_axis_tlast``; the
+     - the burst is abandoned: ``m_axis_tvalid`` falls at the third rising
+       edge of ``clk`` after ``rst_n`` falls, so a packet can end without ``m_axis_tlast``; the
        receiver must drop a partial packet on ``rst_n``. After the reset the
        block is idle and discards beats until the next ``s_axis_tuser``
 
@@ -445,8 +445,10 @@ the ports drive the internal resets directly.
      - the burst in flight and everything in the ``clk`` domain
      - 8 ``clk`` cycles (4 ``clk_lite`` cycles)
 
-The internal reset follows the port within two cycles of its domain's clock
-and is released two cycles after the port rises. The minimum lengths let the
+The synchronizer takes two edges of its domain's clock, so the registers of
+the domain are cleared at the third rising edge after the port falls, and the
+first edge out of reset is the third after the port rises. For ``clk_lite``
+these are edges of ``clk_lite``, every second ``clk`` edge. The minimum lengths let the
 synchronizer see the pulse with one cycle to spare, and every pipeline clears
 in one cycle of the internal reset. While a domain is in reset, none of its
 ports accepts a transfer. The two resets may be asserted together or apart in
