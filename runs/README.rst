@@ -53,6 +53,15 @@ otherwise; area is the standard-cell area without fill.
      - not run
      -
      - 340,980
+   * - :doc:`scan`
+     - 50c4118
+     - scan stitching
+     - +1.276
+     - 0
+     - +0.138
+     - not run
+     -
+     - 345,645
    * - :doc:`clock_tree_trial`
      - 7fbdb7c
      - trial tree

@@ -68,6 +68,14 @@ set_input_delay {*}$main_outside -min 0.0 [found get_ports m_axis_tready]
 set_input_delay {*}$main_outside -max 6.0 [found get_ports clk_lite_en]
 set_input_delay {*}$main_outside -min 0.0 [found get_ports clk_lite_en]
 
+# Scan ports
+# The stitched chains also run through the functional flops, so their ends
+# keep the shift budgets here, to stay timed in both modes.
+set_input_delay {*}$main_outside -max 10.0 [found get_ports scan_in*]
+set_input_delay {*}$main_outside -min 0.0 [found get_ports scan_in*]
+set_output_delay {*}$main_outside -max 10.0 [found get_ports scan_out*]
+set_output_delay {*}$main_outside -min 0.0 [found get_ports scan_out*]
+
 # AXI4-Lite, south
 set lite_in [found get_ports {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
 set lite_out [found get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}]
