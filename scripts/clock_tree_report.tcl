@@ -1,6 +1,8 @@
 # Clock insertion delay and skew of a database at one corner, against the
-# specification's limits. The environment gives the database (TREE_ODB), the
-# corner (TREE_CORNER) and the limits (TREE_MAX_LATENCY_NS, TREE_MAX_SKEW_NS).
+# specification's limits, with the worst setup and hold slack beside them.
+# The environment gives the database (TREE_ODB), the corner (TREE_CORNER),
+# the limits (TREE_MAX_LATENCY_NS, TREE_MAX_SKEW_NS) and, once routed, the
+# corner's parasitics (TREE_SPEF).
 
 set_thread_count 4
 read_db $::env(TREE_ODB)
@@ -9,15 +11,23 @@ read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_
 foreach lib $::env(MACRO_LIBS) {
     read_liberty $lib
 }
+proc read_parasitics {} {
+    if {[info exists ::env(TREE_SPEF)] && $::env(TREE_SPEF) ne ""} {
+        read_spef $::env(TREE_SPEF)
+    } else {
+        set_wire_rc -signal -layer met2
+        set_wire_rc -clock -layer met3
+        estimate_parasitics -placement
+    }
+}
+
+# The port budgets follow the built tree, as at sign-off. Loads set by the
+# SDC count only once the parasitics are read again.
+read_parasitics
+set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 set_propagated_clock [all_clocks]
-if {[info exists ::env(TREE_SPEF)] && $::env(TREE_SPEF) ne ""} {
-    read_spef $::env(TREE_SPEF)
-} else {
-    set_wire_rc -signal -layer met2
-    set_wire_rc -clock -layer met3
-    estimate_parasitics -placement
-}
+read_parasitics
 
 # Latest arrival of the rising clock edge at a pin, from the clock's own edge
 proc latest_arrival {pin} {
@@ -43,6 +53,7 @@ sta::worst_slack_cmd max
 set sinks 0
 set latest {}
 set earliest {}
+set slew 0.0
 foreach pin [all_registers -clock_pins] {
     if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
     set time [latest_arrival $pin]
@@ -53,11 +64,14 @@ foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
     if {$latest eq "" || $time > [lindex $latest 0]} { set latest [list $time $name] }
     if {$earliest eq "" || $time < [lindex $earliest 0]} { set earliest [list $time $name] }
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
 }
 set insertion [sta::time_sta_ui [lindex $latest 0]]
 set skew [sta::time_sta_ui [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
 puts [format "corner %s: %d sinks, insertion %.3f ns at %s, earliest %.3f ns at %s, skew %.3f ns" \
     $corner $sinks $insertion [lindex $latest 1] [sta::time_sta_ui [lindex $earliest 0]] [lindex $earliest 1] $skew]
+puts [format "corner %s: worst setup slack %.3f ns, worst hold slack %.3f ns, clock pin slew up to %.3f ns" \
+    $corner [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $slew]
 
 set failed {}
 if {$insertion > $::env(TREE_MAX_LATENCY_NS)} {
