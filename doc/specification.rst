@@ -356,6 +356,17 @@ synchronously (:doc:`interface`, Resets). An asynchronous assertion would let
 bits of one configuration copy clear before a ``clk`` edge and others after
 it, and static timing does not follow a clear pin to an output.
 
+The clock tree is built by the flow's own script. A trunk of nine
+``clkbuf_16`` runs from a root beside the clock pin east along the south
+strip, and north through the west part of the middle band and then east along
+the north strip. Twenty taps where the trunk crosses the gaps and strips each
+drive a copy of every unit clock gate that has sinks there, or a buffer for
+the free clock, so every gated register is exactly one gate deep. Each macro
+clock pin has a tap of its own. Delay cells ahead of the tap drivers balance
+the taps, because the tree builder does not balance across separate nets.
+The lite clock gate is one of the gates copied, and ``clk_lite_en`` drives the
+enable of every copy directly.
+
 In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both
 are 1, every clock gate passes ``scan_clk``, and the resets bypass their
 synchronizers. Every flip-flop is a scan flip-flop on one of eight chains,

@@ -62,6 +62,15 @@ otherwise; area is the standard-cell area without fill.
      - not run
      -
      - 345,645
+   * - :doc:`clock_tree` (hold at ff)
+     - 242a180
+     - clock tree and repair
+     - +1.126
+     - 0
+     - +0.112
+     - not run
+     -
+     - 356,999
    * - :doc:`clock_tree_trial`
      - 7fbdb7c
      - trial tree

@@ -1,0 +1,38 @@
+# 6 Clock tree and timing repair
+
+# The tree is built on the placement, and on the scan placement once chains
+# are stitched (CTS_INPUT = 5_1_scan)
+export CTS_INPUT ?= 5_place
+export TAP_BUFFER := sky130_fd_sc_hd__clkbuf_4
+export TAP_MIN_SINKS := 8
+export TREE_DELAY_CELL := sky130_fd_sc_hd__clkbuf_2
+export TREE_DELAY_NS := 0.165
+export TREE_BALANCE_ROUNDS := 4
+export HOLD_MARGIN_NS := 0.1
+
+# Tree and setup repair at the slow corner
+$(STAMPS)/cts: $(BUILD_DIR)/$(CTS_INPUT).odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/cts.tcl \
+		flow/scripts/clock_trunk.tcl flow/constraints/func.sdc FORCE
+	$(call stamp,CTS_INPUT DONT_USE SLOW_CORNER TIE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER TREE_ROOT_BUFFER \
+		TREE_BUFFERS TAP_BUFFER TAP_MIN_SINKS TREE_DELAY_CELL TREE_DELAY_NS TREE_BALANCE_ROUNDS)
+
+$(BUILD_DIR)/6_cts.odb: export CTS_STEP := tree
+$(BUILD_DIR)/6_cts.odb: $(STAMPS)/cts
+	$(call stage,cts,6_cts)
+
+# Hold repair at the fast corner
+$(STAMPS)/cts_hold: $(BUILD_DIR)/6_cts.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/cts.tcl \
+		flow/scripts/clock_trunk.tcl flow/constraints/func.sdc FORCE
+	$(call stamp,DONT_USE FAST_CORNER TIE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN_NS)
+
+$(BUILD_DIR)/6_1_repair.odb: export CTS_STEP := hold
+$(BUILD_DIR)/6_1_repair.odb: $(STAMPS)/cts_hold
+	$(call stage,cts,6_1_repair)
+
+# Insertion delay, skew and worst slack of the repaired tree at each corner
+$(BUILD_DIR)/reports/6_clock_tree_%.txt: $(BUILD_DIR)/6_1_repair.odb scripts/clock_tree_report.tcl
+	TREE_ODB=$< TREE_CORNER=$* $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $@.log
+	@grep '^corner' $@.log > $@
+
+.PHONY: cts
+cts: $(foreach corner,$(TREE_CORNERS),$(BUILD_DIR)/reports/6_clock_tree_$(corner).txt)

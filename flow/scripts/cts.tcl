@@ -1,0 +1,390 @@
+# Clock tree from its own trunk and taps, then timing repair on the built tree
+
+# The stage runs in two sessions of one corner each: the tree and setup repair
+# at the slow corner (6_cts), then hold repair at the fast corner
+# (6_1_repair). With both corners in one session, clk_lite took the slow
+# corner's latency up to its gates at the fast one too, and hold repair
+# chased misses of 1.4 ns that do not exist.
+source flow/scripts/load.tcl
+source flow/scripts/clock_trunk.tcl
+set reports $build/reports
+
+# Hold repair at the fast corner
+if {$::env(CTS_STEP) eq "hold"} {
+    read_checkpoint 6_cts
+    read_views $::env(FAST_CORNER)
+    set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+    set_wire_estimates
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
+    # The SDC picks its port reference registers from the tree's arrivals,
+    # so the parasitics come first, and again after its loads
+    estimate_parasitics -placement
+    set ::clock_tree_built 1
+    read_sdc flow/constraints/func.sdc
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    report_worst_slack -min -digits 3
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    write_checkpoint 6_1_repair
+
+    estimate_parasitics -placement
+    set timing $reports/6_1_repair_timing.txt
+    report_worst_slack -min -digits 3 > $timing
+    report_tns -min -digits 3 >> $timing
+    report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 3 >> $timing
+    report_design_area
+    report_worst_slack -min -digits 3
+    exit
+}
+
+read_checkpoint $::env(CTS_INPUT)
+read_views $::env(SLOW_CORNER)
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+read_sdc flow/constraints/func.sdc
+set_wire_estimates
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+
+# Geometry from the macro rows
+lassign [macro_box *buffer_0*] - b0_y0 b0_x1 b0_y1
+lassign [macro_box *buffer_1*] b1_x0 - b1_x1 -
+lassign [macro_box *buffer_2*] b2_x0 - - -
+lassign [macro_box *buffer_5*] b5_x0 - b5_x1 b5_y1
+lassign [macro_box *fft_memory_0*] f0_x0 f0_y0 f0_x1 f0_y1
+lassign [macro_box *fft_memory_1*] f1_x0 - - f1_y1
+lassign [macro_box *k_memory*] - k_y0 - k_y1
+set core_left [um [[$block getCoreArea] xMin]]
+set west_x [expr {$core_left + 10.0}]
+set band_x [expr {($core_left + $f0_x0) / 2.0}]
+set gap_1_x [expr {($b0_x1 + $b1_x0) / 2.0}]
+set channel_x [expr {($f0_x1 + $f1_x0) / 2.0}]
+set gap_2_x [expr {($b1_x1 + $b2_x0) / 2.0}]
+set south_y [expr {($b0_y1 + $f0_y0) / 2.0}]
+set north_y [expr {(max($f0_y1, $f1_y1, $b5_y1) + $k_y0) / 2.0}]
+set south_gap_y [expr {($b0_y0 + $b0_y1) / 2.0}]
+set middle_y [expr {($f0_y0 + $f0_y1) / 2.0}]
+set north_gap_y [expr {($k_y0 + $k_y1) / 2.0}]
+set band_south_y [expr {$b0_y1 + ($k_y0 - $b0_y1) / 4.0}]
+set band_north_y [expr {$b0_y1 + ($k_y0 - $b0_y1) * 3.0 / 4.0}]
+
+# Trunk
+# The root sits in the first row north of B0, the nearest to the clock pin.
+# One branch runs east along the south strip, the other north through the
+# west part of the band and east along the north strip. Where a branch goes
+# on, the taps around a junction get a buffer of their own beside the trunk
+# buffer, so that the far taps do not wait for the near ones' load. Segments
+# run 0.7 to 1.6 mm: at the slow corner a clkbuf_16 stage takes 0.43 to 0.46
+# ns over them with slews under 0.26 ns, and one more stage on the way to the
+# north-east would add about 0.35 ns.
+set east_1_x [expr {$b5_x0 + ($b5_x1 - $b5_x0) / 4.0}]
+set east_2_x [expr {$b5_x0 + ($b5_x1 - $b5_x0) * 3.0 / 4.0}]
+set trunk [list \
+    root "" $west_x [expr {$b0_y1 + 5.0}] 0 \
+    south_1 root $gap_1_x $south_y 0 \
+    south_1_taps root $gap_1_x $south_y 1 \
+    south_2 south_1 $gap_2_x $south_y 1 \
+    south_3 south_1 $east_2_x $south_y 1 \
+    north_1 root $f0_x0 $north_y 0 \
+    north_1_taps root $f0_x0 $north_y 1 \
+    north_2 north_1 $gap_2_x $north_y 1 \
+    north_3 north_1 $east_2_x $north_y 1 \
+]
+set clock_port [$block findNet clk]
+set sinks [clock_sinks $clock_port]
+foreach term [$clock_port getITerms] {
+    $term disconnect
+}
+foreach {name feed x y feeds_taps} $trunk {
+    set buffer($name) [new_cell $::env(TREE_ROOT_BUFFER) clock_trunk_$name $x $y]
+    set trunk_net($name) [new_clock_net clock_trunk_$name]
+    [clock_output $buffer($name)] connect $trunk_net($name)
+    if {$feed eq ""} {
+        [clock_input $buffer($name)] connect $clock_port
+    } else {
+        [clock_input $buffer($name)] connect $trunk_net($feed)
+    }
+}
+
+# Taps
+# Each sink joins the nearest tap, and each tap drives one local tree for
+# each clock domain among its sinks: a copy of the unit's clock gate for a
+# gated domain, a buffer for the free clock. The gates thus sit at the taps,
+# one level above the local trees, and no sink is more than one gate deep.
+# The taps lie where the strips cross the gaps between macros, in the middle
+# of each gap, and two in the west part of the band, so that no local tree
+# spans more than about 300 um. Each tap and each macro's own tap hang on
+# the nearest trunk buffer.
+set center_x [expr {($channel_x + $gap_2_x) / 2.0}]
+set taps [list \
+    band_south $band_x $band_south_y \
+    band_north $band_x $band_north_y \
+    gap_1_row_south $gap_1_x $south_gap_y \
+    gap_2_row_south $gap_2_x $south_gap_y \
+    gap_1_south $gap_1_x $south_y \
+    channel_south $channel_x $south_y \
+    center_south $center_x $south_y \
+    gap_2_south $gap_2_x $south_y \
+    east_1_south $east_1_x $south_y \
+    east_2_south $east_2_x $south_y \
+    channel_middle $channel_x $middle_y \
+    gap_2_middle $gap_2_x $middle_y \
+    gap_1_north $gap_1_x $north_y \
+    channel_north $channel_x $north_y \
+    center_north $center_x $north_y \
+    gap_2_north $gap_2_x $north_y \
+    east_1_north $east_1_x $north_y \
+    east_2_north $east_2_x $north_y \
+    gap_1_row_north $gap_1_x $north_gap_y \
+    gap_2_row_north $gap_2_x $north_gap_y \
+]
+proc nearest {x y points} {
+    set best ""
+    foreach {name px py} $points {
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+set trunk_points {}
+foreach {name feed x y feeds_taps} $trunk {
+    if {$feeds_taps} {
+        lappend trunk_points $name $x $y
+    }
+}
+set groups {}
+foreach sink $sinks {
+    lassign $sink term gate
+    set domain [expr {$gate eq "" ? "clock" : [$gate getName]}]
+    set inst [$term getInst]
+    if {[$inst isBlock]} {
+        set group [list [$inst getName] $domain]
+    } else {
+        set group [list [nearest {*}[pin_center $term] $taps] $domain]
+    }
+    dict lappend groups $group $term
+}
+
+# A group of a few sinks joins the nearest tap of its domain, to avoid a gate
+# copy for two or three registers
+set small {}
+dict for {group terms} $groups {
+    if {[llength $terms] < $::env(TAP_MIN_SINKS) && ![[[lindex $terms 0] getInst] isBlock]} {
+        lappend small $group
+    }
+}
+foreach group $small {
+    lassign $group tap domain
+    set others {}
+    foreach {name x y} $taps {
+        if {$name ne $tap && [dict exists $groups [list $name $domain]]
+                && [list $name $domain] ni $small} {
+            lappend others $name $x $y
+        }
+    }
+    if {![llength $others]} continue
+    foreach term [dict get $groups $group] {
+        dict lappend groups [list [nearest {*}[pin_center $term] $others] $domain] $term
+    }
+    dict unset groups $group
+}
+
+# Tap drivers
+# A gate keeps its own instance and output net for its largest group.
+foreach sink $sinks {
+    lassign $sink term gate
+    if {$gate ne ""} { set gate_of([$gate getName]) $gate }
+}
+set largest {}
+dict for {group terms} $groups {
+    lassign $group tap domain
+    if {$domain eq "clock"} continue
+    if {![dict exists $largest $domain] || [llength $terms] > [llength [dict get $groups [dict get $largest $domain]]]} {
+        dict set largest $domain $group
+    }
+}
+set tap_points {}
+foreach {name x y} $taps {
+    dict set tap_points $name [list $x $y]
+}
+set leaf_nets {}
+set tap_drivers {}
+set sink_group {}
+dict for {group terms} $groups {
+    lassign $group tap domain
+    set macro [[[lindex $terms 0] getInst] isBlock]
+    if {$macro} {
+        lassign [pin_center [lindex $terms 0]] x y
+        set label [lindex [split $tap .] end-1]
+    } else {
+        set x 0.0
+        set y 0.0
+        foreach term $terms {
+            lassign [pin_center $term] px py
+            set x [expr {$x + $px / [llength $terms]}]
+            set y [expr {$y + $py / [llength $terms]}]
+        }
+        # The driver goes to the sink nearest the centre, which lies in a row
+        set best ""
+        foreach term $terms {
+            lassign [pin_center $term] px py
+            set distance [expr {abs($x - $px) + abs($y - $py)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest_sink [list $px $py]
+            }
+        }
+        lassign $nearest_sink x y
+        set label $tap
+    }
+    if {$macro} {
+        set feed [nearest $x $y $trunk_points]
+    } else {
+        set feed [nearest {*}[dict get $tap_points $tap] $trunk_points]
+    }
+    if {$domain eq "clock"} {
+        set driver [new_cell $::env(TAP_BUFFER) clock_tap_$label $x $y]
+        set net [new_clock_net clock_tap_$label]
+        [clock_output $driver] connect $net
+    } elseif {[dict get $largest $domain] eq $group} {
+        set driver $gate_of($domain)
+        set width [um [[$driver getMaster] getWidth]]
+        set height [um [[$driver getMaster] getHeight]]
+        $driver setLocation [ord::microns_to_dbu [expr {$x - $width / 2.0}]] [ord::microns_to_dbu [expr {$y - $height / 2.0}]]
+        set net [[clock_output $driver] getNet]
+    } else {
+        set original $gate_of($domain)
+        set driver [new_cell [[$original getMaster] getName] [$original getName]_$label $x $y]
+        foreach term [$original getITerms] {
+            set pin [[$term getMTerm] getName]
+            if {[$term isInputSignal] && $pin ne "CLK"} {
+                [$driver findITerm $pin] connect [$term getNet]
+            }
+        }
+        set net [new_clock_net [[[clock_output $original] getNet] getName]_$label]
+        [clock_output $driver] connect $net
+    }
+    set input [clock_input $driver]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $trunk_net($feed)
+    foreach term $terms {
+        dict set sink_group $term $group
+        if {[$term getNet] ne $net} {
+            $term disconnect
+            $term connect $net
+        }
+    }
+    if {!$macro} { lappend leaf_nets [$net getName] }
+    dict set tap_drivers $group $driver
+    puts [format "tap %-32s %-30s %5d sinks, from %-8s driver %s" $tap $domain [llength $terms] $feed [$driver getName]]
+}
+
+# Legal places for the trunk and the tap drivers
+detailed_placement
+global_connect
+
+# Local trees
+# Only the taps' own nets are listed, so the trunk above them stays as built.
+clock_tree_synthesis -clk_nets $leaf_nets -root_buf $::env(TREE_ROOT_BUFFER) -buf_list $::env(TREE_BUFFERS) \
+    -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+detailed_placement
+global_connect
+
+# Tap balancing
+# The tree builder balances each tap's own tree, not the taps against each
+# other, so each tap gets delay cells ahead of its driver until its latest
+# sink comes within one cell's delay of the latest sink of the unbalanced
+# tree, at the slow corner. The first round takes the cell's delay from the
+# settings, a later round from what the cells added in the round before.
+set delay_unit $::env(TREE_DELAY_NS)
+set padded {}
+set target ""
+for {set round 1} {$round <= $::env(TREE_BALANCE_ROUNDS)} {incr round} {
+    set arrivals [group_arrivals $sink_group [sink_arrivals $sink_group]]
+    set latest 0.0
+    set earliest ""
+    dict for {group times} $arrivals {
+        lassign $times early late
+        if {$late > $latest} { set latest_group $group }
+        set latest [expr {max($latest, $late)}]
+        set earliest [expr {$earliest eq "" ? $early : min($earliest, $early)}]
+    }
+    if {[llength $padded]} {
+        set added 0.0
+        set cells 0
+        foreach {group before count} $padded {
+            set added [expr {$added + [lindex [dict get $arrivals $group] 1] - $before}]
+            incr cells $count
+        }
+        set delay_unit [expr {$added / $cells}]
+    }
+    puts [format "balance round %d: earliest %.3f ns, latest %.3f ns at %s, delay cell %.3f ns" \
+        $round $earliest $latest $latest_group $delay_unit]
+    if {$target eq ""} { set target $latest }
+    set padded {}
+    dict for {group times} $arrivals {
+        set late [lindex $times 1]
+        set count [expr {int(floor(($target - $late) / $delay_unit))}]
+        if {$count < 1} continue
+        add_delay [clock_input [dict get $tap_drivers $group]] $count $::env(TREE_DELAY_CELL) clock_delay
+        lappend padded $group $late $count
+    }
+    if {![llength $padded]} break
+    detailed_placement
+}
+
+# Single early sinks
+# The tree builder hangs a few sinks on a buffer above the leaf level, which
+# leaves them a level early. Each sink more than two cells' delay early gets
+# delay cells of its own, up to one cell short of the target.
+set early 0
+dict for {term time} [sink_arrivals $sink_group] {
+    set count [expr {int(floor(($target - $time) / $delay_unit)) - 1}]
+    if {$count < 1} continue
+    add_delay $term $count $::env(TREE_DELAY_CELL) clock_delay
+    incr early
+}
+puts "early sinks delayed: $early"
+detailed_placement
+set report [open $reports/6_cts_taps.txt w]
+puts $report [format "%-32s %-30s %6s %8s %8s" tap domain sinks earliest latest]
+dict for {group times} [group_arrivals $sink_group [sink_arrivals $sink_group]] {
+    lassign $times early late count
+    puts $report [format "%-32s %-30s %6d %8.3f %8.3f" {*}$group $count $early $late]
+}
+close $report
+
+# Port budgets follow the built tree
+set ::clock_tree_built 1
+source flow/constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+
+# Setup repair
+# The gate copies lengthen the enable nets, which repair_design buffers. It
+# leaves a constant net alone, so scan_en is freed while the copies' test
+# enables are buffered.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+global_connect
+write_checkpoint 6_cts
+
+estimate_parasitics -placement
+set timing $reports/6_cts_timing.txt
+report_worst_slack -max -digits 3 > $timing
+report_tns -max -digits 3 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 >> $timing
+report_design_area
+report_worst_slack -max -digits 3
