@@ -71,6 +71,24 @@ otherwise; area is the standard-cell area without fill.
      - not run
      -
      - 356,999
+   * - :doc:`global_route_a` (failed)
+     - cc3ca70
+     - global route
+     - -0.578
+     - -8.964
+     - +0.138
+     - 65,205
+     -
+     - 340,980
+   * - :doc:`global_route_a`, revision B placement
+     - cc3ca70
+     - placement
+     - +1.076
+     - 0
+     - +0.139
+     - not run
+     -
+     -
    * - :doc:`clock_tree_trial`
      - 7fbdb7c
      - trial tree

@@ -1,0 +1,175 @@
+# Global route, antenna repair and timing on global-route parasitics
+
+source flow/scripts/load.tcl
+set input $::env(GROUTE_INPUT)
+read_checkpoint $input
+read_views $::env(SLOW_CORNER)
+set block [ord::get_db_block]
+set reports $build/reports
+
+# The constraints propagate the clocks once a tree drives them
+set ::clock_tree_built 0
+foreach term [[[$block findBTerm clk] getNet] getITerms] {
+    if {[string match *clkbuf* [[[$term getInst] getMaster] getName]]} {
+        set ::clock_tree_built 1
+    }
+}
+read_sdc flow/constraints/func.sdc
+set_wire_estimates
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock met3-$::env(MAX_ROUTING_LAYER)
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+
+# Routing resources
+# Part of each lower layer is held back for pin access in detailed routing.
+# The placer never sees these figures, since it would inflate the cells by
+# them and pack the rest.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+
+# Global route
+tee -variable route_log [list global_route -congestion_iterations 50 \
+    -congestion_report_file $reports/7_groute_congestion.rpt -allow_congestion -verbose]
+set layer_table {}
+set table_start [string last "Final congestion report:" $route_log]
+foreach line [lrange [split [string range $route_log $table_start end] \n] 1 end] {
+    lappend layer_table $line
+    if {[string match Total* $line]} break
+}
+if {![string match Total* [lindex $layer_table end]]} {
+    error "no congestion report in the global router's output"
+}
+set overflow [lindex $layer_table end end]
+regexp {Total wirelength: (\d+) um} $route_log -> wire_length
+set summary [open $reports/7_groute_overflow.txt w]
+puts $summary "input $input, clocks [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
+puts $summary [join $layer_table \n]
+puts $summary "wire length $wire_length um, overflow $overflow"
+close $summary
+
+# Antennas
+# Diodes go in only on a route without overflow, since every repair reroutes
+# the nets that it touches.
+if {$overflow == 0} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    global_connect
+    check_placement
+}
+
+# Usage by GCell
+# The database keeps each GCell's tracks and their use, blocked tracks
+# included, so a GCell over a macro counts as full. Each GCell is classed as
+# over a macro, in the rows or elsewhere (the die's margin and revision A's
+# unused north strip), and drawn by its fullest layer.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set columns [llength $grid_x]
+set lines [llength $grid_y]
+set pitch [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set layers {}
+foreach name {met1 met2 met3 met4} {
+    lappend layers [[[ord::get_db] getTech] findLayer $name]
+}
+proc mark {box class} {
+    global pitch columns lines region
+    for {set j [expr {[$box yMin] / $pitch}]} {$j <= min($lines - 1, ([$box yMax] - 1) / $pitch)} {incr j} {
+        for {set i [expr {[$box xMin] / $pitch}]} {$i <= min($columns - 1, ([$box xMax] - 1) / $pitch)} {incr i} {
+            set region($i,$j) $class
+        }
+    }
+}
+foreach row [$block getRows] {
+    mark [$row getBBox] rows
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { mark [$inst getBBox] macros }
+}
+foreach class {rows macros elsewhere} {
+    foreach layer $layers {
+        set tally($class,[$layer getName]) {0 0 0 0}
+    }
+}
+set pixels {}
+for {set j [expr {$lines - 1}]} {$j >= 0} {incr j -1} {
+    set line ""
+    for {set i 0} {$i < $columns} {incr i} {
+        set class [expr {[info exists region($i,$j)] ? $region($i,$j) : "elsewhere"}]
+        set fullest 0.0
+        set excess 0
+        foreach layer $layers {
+            set capacity [expr {int([$grid getCapacity $layer $i $j])}]
+            set usage [expr {int([$grid getUsage $layer $i $j])}]
+            set over [expr {max(0, $usage - $capacity)}]
+            lassign $tally($class,[$layer getName]) sum_capacity sum_usage cells sum_over
+            set tally($class,[$layer getName]) [list [expr {$sum_capacity + $capacity}] \
+                [expr {$sum_usage + $usage}] [expr {$cells + ($over > 0)}] [expr {$sum_over + $over}]]
+            if {$capacity > 0} { set fullest [expr {max($fullest, double($usage) / $capacity)}] }
+            incr excess $over
+        }
+        # Grey over macros, green to red by use elsewhere, magenta on overflow
+        if {$excess > 0} {
+            set colour {230 0 230}
+        } elseif {$class eq "macros"} {
+            set colour {200 200 200}
+        } else {
+            set level [expr {min(1.0, $fullest)}]
+            set colour [list [expr {int(255 * min(1.0, 2 * $level))}] [expr {int(255 * min(1.0, 2 - 2 * $level))}] 0]
+        }
+        append line [binary format c3c3 $colour $colour]
+    }
+    lappend pixels $line $line
+}
+set congestion [open $reports/7_groute_congestion.txt w]
+puts $congestion [format "%-10s %-5s %10s %10s %7s %10s %9s" region layer tracks used use% overflown overflow]
+foreach class {rows macros elsewhere} {
+    foreach layer $layers {
+        lassign $tally($class,[$layer getName]) sum_capacity sum_usage cells sum_over
+        puts $congestion [format "%-10s %-5s %10d %10d %6.1f%% %10d %9d" $class [$layer getName] \
+            $sum_capacity $sum_usage [expr {$sum_capacity ? 100.0 * $sum_usage / $sum_capacity : 0.0}] \
+            $cells $sum_over]
+    }
+}
+close $congestion
+puts [exec cat $reports/7_groute_congestion.txt]
+
+# Congestion map, two pixels a GCell, as an RGB PNG
+proc png_chunk {type data} {
+    set body $type$data
+    return [binary format I [string length $data]]$body[binary format I [zlib crc32 $body]]
+}
+set raw ""
+foreach line $pixels {
+    append raw \x00 $line
+}
+set picture [open $reports/7_groute_congestion.png wb]
+puts -nonewline $picture "\x89PNG\r\n\x1a\n"
+puts -nonewline $picture [png_chunk IHDR [binary format IIccccc [expr {2 * $columns}] [expr {2 * $lines}] 8 2 0 0 0]]
+puts -nonewline $picture [png_chunk IDAT [zlib compress $raw]]
+puts -nonewline $picture [png_chunk IEND ""]
+close $picture
+
+# Timing on global-route parasitics
+estimate_parasitics -global_routing
+set timing $reports/7_groute_timing.txt
+report_worst_slack -max -digits 3 > $timing
+report_tns -digits 3 >> $timing
+report_worst_slack -min -digits 3 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $timing
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 >> $timing
+report_checks -path_delay min -group_path_count 3 -digits 3 >> $timing
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_design_area > $reports/7_groute_area.txt
+report_design_area
+
+# A route with overflow is kept under another name for a look
+write_checkpoint 7_groute
+if {$overflow > 0} {
+    file rename -force $build/7_groute.odb $build/7_groute_failed.odb
+    error "global route leaves an overflow of $overflow"
+}
