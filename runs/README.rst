@@ -80,13 +80,13 @@ otherwise; area is the standard-cell area without fill.
      - 65,205
      -
      - 340,980
-   * - :doc:`global_route_a`, revision B placement
+   * - :doc:`revision_b_trial` (failed)
      - cc3ca70
-     - placement
-     - +1.076
+     - global route
+     - +1.076 (placed)
      - 0
      - +0.139
-     - not run
+     - 65,458
      -
      -
    * - :doc:`clock_tree_trial`
