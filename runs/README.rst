@@ -83,12 +83,12 @@ otherwise; area is the standard-cell area without fill.
    * - :doc:`revision_b_trial` (failed)
      - cc3ca70
      - global route
-     - +1.076 (placed)
-     - 0
+     - -1.466
+     - -10.442
      - +0.139
      - 65,458
      -
-     -
+     - 340,711
    * - :doc:`clock_tree_trial`
      - 7fbdb7c
      - trial tree
