@@ -39,3 +39,26 @@ accuracy:
 
 # The README's test command
 ci: function flow_ci early checker xcheck accuracy
+
+# Sign-off: revision A from a clean checkout to GDS and its views, the
+# command in both modes at every corner, then the project's own scripts on
+# the routed design. Every item runs, and the target fails if any failed.
+.PHONY: signoff own_checks
+signoff: gds handoff
+	signoff run signoff/despreader.toml 2>&1 | tee build/a/logs/signoff.log; \
+		status=$${PIPESTATUS[0]}; $(MAKE) own_checks || status=1; exit $$status
+
+own_checks: build/a/final.odb build/a/reports/scan_chains.txt
+	@status=0; \
+	python3 scripts/check_checker.py build/a/1_synth.v --hypotheses 8 || status=1; \
+	python3 scripts/check_checker.py build/a/final.v --hypotheses 8 || status=1; \
+	scripts/reset_xcheck.sh build/a/1_synth.v || status=1; \
+	python3 scripts/scan_shift_sim.py build/a/final.v build/a/reports/scan_chains.txt \
+		--out build/a/scan_shift_final | tee build/a/reports/scan_shift_final.txt || status=1; \
+	for corner in $(TREE_CORNERS); do \
+		TREE_ODB=build/a/final.odb TREE_CORNER=$$corner TREE_SPEF=build/a/handoff/$(DESIGN)_$$corner.spef \
+			$(OPENROAD) scripts/clock_tree_report.tcl > build/a/reports/9_clock_tree_$$corner.log 2>&1 || status=1; \
+		grep '^corner' build/a/reports/9_clock_tree_$$corner.log || status=1; \
+	done; \
+	$(MAKE) floorplan_check || status=1; \
+	exit $$status

@@ -146,3 +146,73 @@ Later cases
        ``rst_n``.
      - bench run ``test=resets``, with a source that continues through the
        reset
+
+Review of the second macro arrangement
+--------------------------------------
+
+The plan's arrangement failed global route (overflow 65,205), so the macros
+were arranged again: the free part of the band between the FFT memories, a
+routing channel between ``F0`` and ``B5``, rows in revision A's top strip,
+and all AXI4-Lite pins under one gap (:doc:`floorplan`). The change was
+reviewed in the same way, on its scripts and its first placement and global
+route, by a reviewer who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - N1
+     - high
+     - The channel's rows were removed by their x span only, which also
+       removed every row of the gaps ``B1``-``B2`` and ``B3``-``B4``. Tie
+       cells of ``B1`` to ``B4`` then sat up to 1.4 mm from their pins, and
+       ``B2``'s and ``B4``'s address drivers 700 um away.
+     - Fixed. Only rows within the band's height are removed.
+     - region densities of the placement (the gaps hold cells again)
+   * - N2
+     - high
+     - Revision B keeps strips of 59 um with this arrangement. Its placement
+       starts at 66% of its row area (68% in the band), and its global route
+       overflows by 18,382, against 135 for revision A.
+     - None yet. Revision B needs its own arrangement or outline, and stays
+       open.
+     - revision B trial in the run record of the macro arrangement;
+       ``signoff/pending``
+   * - N3
+     - medium
+     - The clock tree stage took its input from the scan stage, which exists
+       only for revision A, so revision B stopped after placement. Revision
+       B also starts from the unstitched netlist.
+     - The tree stage starts from revision B's placement. Taking revision
+       A's stitched netlist into revision B stays open with N2.
+     - ``make REVISION=b cts`` reads its rules
+   * - N4
+     - medium
+     - One constant-0 net feeds 16 checker carry inputs, so it was kept from
+       the resizer, and one tie cell drove 40 pins over 1.3 mm, among them
+       ``K``'s unused port.
+     - Fixed. Nets driven by a tie cell are not kept, and every load gets a
+       tie cell of its own.
+     - ``scripts/check_checker.py`` on the routed netlist (carries keep
+       their own drivers)
+   * - N5
+     - low
+     - The farthest sinks lie 3.0 mm from the clock pin (``B4``'s read
+       registers), beyond the plan's 2.9 mm, with the plan's model giving
+       3.25 ns.
+     - None needed while the measured tree holds. The tree measured 2.69 ns
+       and 0.234 ns of skew at ss with estimated parasitics.
+     - ``scripts/clock_tree_report.tcl`` on the extracted final database
+   * - N6
+     - low
+     - Symbol output registers stand up to 1.15 mm from their pins, and
+       ``B3``'s read data is registered 750 um away across the band, with
+       4.4 ns of slack in a half-cycle path of about 5 ns.
+     - None. Every budget holds, and the read paths' figures rest on the
+       SRAMs' typical-only model.
+     - sign-off ``slack`` on the routed database

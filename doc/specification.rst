@@ -358,8 +358,9 @@ it, and static timing does not follow a clear pin to an output.
 
 The clock tree is built by the flow's own script. A trunk of nine
 ``clkbuf_16`` runs from a root beside the clock pin east along the south
-strip, and north through the west part of the middle band and then east along
-the north strip. Twenty taps where the trunk crosses the gaps and strips each
+strip, and east to the band between the FFT memories, north through it and
+then east along the north strip. Nineteen taps along the strips, in the
+rows' gaps and in the band each
 drive a copy of every unit clock gate that has sinks there, or a buffer for
 the free clock, so every gated register is exactly one gate deep. Each macro
 clock pin has a tap of its own. Delay cells ahead of the tap drivers balance

@@ -10,8 +10,9 @@ export THREADS := 4
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 export TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 export CELL_LEF := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
-export MACRO_LEFS := $(KIT)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+export MACRO_LEF_SOURCES := $(KIT)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	$(KIT)/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+export MACRO_ANTENNA_GATE_AREA := 0.06
 export CELL_LIB_DIR := $(KIT)/sky130_fd_sc_hd/lib
 export MACRO_LIB_SOURCES := $(KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
 	$(KIT)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
@@ -42,6 +43,9 @@ export NORTH_STRIP_PCT := 5
 export SITE := unithd
 export MACRO_GAP := 60
 export MACRO_HALO := 3
+export MACRO_CHANNEL := 70
+export MACRO_BAND_RAISE := 0
+export GCELL_UM := 6.9
 export TAP_CELL := sky130_fd_sc_hd__tapvpwrvgnd_1
 export TAP_DISTANCE := 14
 
@@ -57,6 +61,7 @@ export STRAP_WIDTH := 1.6
 # Pins
 export PIN_LAYER_HORIZONTAL := met3
 export PIN_LAYER_VERTICAL := met2
+export PIN_STRIP_HEIGHT := 30
 
 # Placement and routing layers
 export MIN_ROUTING_LAYER := met1

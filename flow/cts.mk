@@ -1,8 +1,8 @@
 # 6 Clock tree and timing repair
 
-# The tree is built on the placement, and on the scan placement once chains
-# are stitched (CTS_INPUT = 5_1_scan)
-export CTS_INPUT ?= 5_place
+# The tree is built on revision A's stitched placement. Revision B does not
+# take A's stitched netlist yet, so its tree would start from its placement.
+export CTS_INPUT ?= $(if $(filter a,$(REVISION)),5_1_scan,5_place)
 export TAP_BUFFER := sky130_fd_sc_hd__clkbuf_4
 export TAP_MIN_SINKS := 8
 export TREE_DELAY_CELL := sky130_fd_sc_hd__clkbuf_2

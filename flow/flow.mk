@@ -14,6 +14,7 @@ export RTL_FILES
 # Revision B takes revision A's netlist
 export NETLIST := build/a/1_synth.v
 export MACRO_LIBS := $(addprefix build/views/,$(notdir $(MACRO_LIB_SOURCES)))
+export MACRO_LEFS := $(addprefix build/views/,$(notdir $(MACRO_LEF_SOURCES)))
 
 STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
@@ -40,6 +41,15 @@ build/views/%.lib: $(KIT)/sky130_sram_macros/lib/%.lib
 	@mkdir -p $(@D)
 	{ echo "/* Generated from $< by flow/flow.mk without max_transition */"; sed '/max_transition *: *0.04 *;/d' $<; } > $@
 
+# SRAM abstracts for the flow, with a gate area on every input pin. The kit's
+# LEFs state none, so the antenna check would pass nets into the macros that
+# break the rule in the layout.
+build/views/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
+	@mkdir -p $(@D)
+	awk -v area=$(MACRO_ANTENNA_GATE_AREA) '{ print } /^ *DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA " area " ;" }' $< > $@.body
+	{ echo "# Generated from $< by flow/flow.mk with ANTENNAGATEAREA $(MACRO_ANTENNA_GATE_AREA) on every input"; cat $@.body; } > $@
+	rm $@.body
+
 # 1 Synthesis
 build/a/stamps/synth: $(RTL_FILES) flow/synth.tcl $(ABC_SCRIPT) $(MACRO_LIBS) FORCE
 	$(call stamp,SYNTH_LIB ABC_DELAY_PS SYNTH_UNITS SYNTH_DONT_USE TIE_CELL)
@@ -50,7 +60,7 @@ build/a/1_synth.v: build/a/stamps/synth
 	@cat build/a/synth_cells.txt
 
 # 2 Scan replacement and outline
-$(STAMPS)/floorplan: $(NETLIST) $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/floorplan.tcl FORCE
+$(STAMPS)/floorplan: $(NETLIST) $(MACRO_LIBS) $(MACRO_LEFS) flow/scripts/load.tcl flow/scripts/floorplan.tcl FORCE
 	$(call stamp,REVISION DONT_USE CHECKER_CELLS SCAN_CHAINS CORE_UTILIZATION ASPECT_RATIO DIE_MARGIN NORTH_STRIP_PCT SITE)
 
 $(BUILD_DIR)/2_1_floorplan.odb: $(STAMPS)/floorplan
@@ -58,7 +68,7 @@ $(BUILD_DIR)/2_1_floorplan.odb: $(STAMPS)/floorplan
 
 # 2 Macros and halos
 $(STAMPS)/macros: $(BUILD_DIR)/2_1_floorplan.odb flow/scripts/load.tcl flow/scripts/macros.tcl FORCE
-	$(call stamp,MACRO_GAP MACRO_HALO)
+	$(call stamp,MACRO_GAP MACRO_HALO MACRO_CHANNEL MACRO_BAND_RAISE GCELL_UM TAP_DISTANCE)
 
 $(BUILD_DIR)/2_2_macros.odb: $(STAMPS)/macros
 	$(call stage,macros,2_2_macros)
@@ -79,7 +89,7 @@ $(BUILD_DIR)/3_pdn.odb: $(STAMPS)/pdn
 
 # 4 Pins
 $(STAMPS)/pins: $(BUILD_DIR)/3_pdn.odb flow/scripts/load.tcl flow/scripts/pins.tcl FORCE
-	$(call stamp,PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL)
+	$(call stamp,PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_STRIP_HEIGHT)
 
 $(BUILD_DIR)/4_pins.odb: $(STAMPS)/pins
 	$(call stage,pins,4_pins)

@@ -1,15 +1,90 @@
-# 7 Global route
+# 7 Global route and 8 detailed route
 
-# The route starts from the latest checkpoint: the placement until the clock
-# tree is built, then GROUTE_INPUT = 6_cts
-export GROUTE_INPUT ?= 5_place
+export GROUTE_INPUT ?= 6_1_repair
+export DIODE_CELL := sky130_fd_sc_hd__diode_2
+export GROUTE_ADJUST_MET1 := 0.2
+export GROUTE_ADJUST_MET2 := 0.2
+export GROUTE_ADJUST_MET3 := 0.0
+export GROUTE_ADJUST_MET4 := 0.0
+export GROUTE_ITERATIONS := 50
+export GROUTE_SETUP_MARGIN_NS := 0.1
+export ROUTE_THREADS := 8
+export ANTENNA_ROUNDS := 3
+export FILL_CELLS := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 
 $(STAMPS)/groute: $(BUILD_DIR)/$(GROUTE_INPUT).odb $(MACRO_LIBS) flow/scripts/load.tcl \
 		flow/scripts/global_route.tcl flow/constraints/func.sdc FORCE
-	$(call stamp,GROUTE_INPUT DONT_USE TIE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLOW_CORNER)
+	$(call stamp,GROUTE_INPUT GROUTE_ADJUST_MET1 GROUTE_ADJUST_MET2 GROUTE_ADJUST_MET3 GROUTE_ADJUST_MET4 GROUTE_ITERATIONS GROUTE_SETUP_MARGIN_NS DONT_USE TIE_CELL DIODE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLOW_CORNER)
 
 $(BUILD_DIR)/7_groute.odb: $(STAMPS)/groute
 	$(call stage,global_route,7_groute)
 
-.PHONY: groute
+$(STAMPS)/route: $(BUILD_DIR)/7_groute.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/detail_route.tcl FORCE
+	$(call stamp,DIODE_CELL ROUTE_THREADS ANTENNA_ROUNDS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLOW_CORNER)
+
+$(BUILD_DIR)/8_route.odb: $(STAMPS)/route
+	$(call stage,detail_route,8_route)
+
+.PHONY: groute route
 groute: $(BUILD_DIR)/7_groute.odb
+route: $(BUILD_DIR)/8_route.odb
+
+# 8 Timing ECO on the routed database: setup at the slow corner, then hold at
+# the fast corner, each with the extraction rules that sign-off takes there
+export ECO_MARGIN_NS := 0.05
+export RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+export RCX_RULES_$(SLOW_CORNER) := max
+export RCX_RULES_$(FAST_CORNER) := min
+
+$(STAMPS)/eco_setup: $(BUILD_DIR)/8_route.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/eco.tcl \
+		flow/constraints/func.sdc FORCE
+	$(call stamp,ECO_MARGIN_NS SLOW_CORNER ROUTE_THREADS FILL_CELLS TIE_CELL)
+
+$(BUILD_DIR)/8_1_eco_setup.odb: export ECO_INPUT := 8_route
+$(BUILD_DIR)/8_1_eco_setup.odb: export ECO_CORNER := $(SLOW_CORNER)
+$(BUILD_DIR)/8_1_eco_setup.odb: export ECO_CHECK := setup
+$(BUILD_DIR)/8_1_eco_setup.odb: export ECO_NAME := 8_1_eco_setup
+$(BUILD_DIR)/8_1_eco_setup.odb: $(STAMPS)/eco_setup
+	$(call stage,eco,8_1_eco_setup)
+
+$(STAMPS)/eco_hold: $(BUILD_DIR)/8_1_eco_setup.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/eco.tcl \
+		flow/constraints/func.sdc FORCE
+	$(call stamp,ECO_MARGIN_NS FAST_CORNER ROUTE_THREADS FILL_CELLS TIE_CELL)
+
+$(BUILD_DIR)/8_2_eco_hold.odb: export ECO_INPUT := 8_1_eco_setup
+$(BUILD_DIR)/8_2_eco_hold.odb: export ECO_CORNER := $(FAST_CORNER)
+$(BUILD_DIR)/8_2_eco_hold.odb: export ECO_CHECK := hold
+$(BUILD_DIR)/8_2_eco_hold.odb: export ECO_NAME := 8_2_eco_hold
+$(BUILD_DIR)/8_2_eco_hold.odb: $(STAMPS)/eco_hold
+	$(call stage,eco,8_2_eco_hold)
+
+# 9 Final database, netlist and GDS
+export FINAL_INPUT := 8_2_eco_hold
+export LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+export KIT
+
+$(STAMPS)/final: $(BUILD_DIR)/$(FINAL_INPUT).odb flow/scripts/load.tcl flow/scripts/final.tcl FORCE
+	$(call stamp,FINAL_INPUT)
+
+$(BUILD_DIR)/final.odb: $(STAMPS)/final
+	$(call stage,final,9_final)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/scripts/stream_gds.py
+	$(PYTHON_EXE) flow/scripts/stream_gds.py $(BUILD_DIR)/final.def $@ 2>&1 | tee $(LOGS)/9_gds.log
+
+.PHONY: eco final gds
+eco: $(BUILD_DIR)/8_2_eco_hold.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
+
+# Hand-off views: GDS, abstract, netlist, the SDC of both modes, and
+# parasitics and a timing model for each corner
+export RCX_RULES_$(TYPICAL_CORNER) := nom
+HANDOFF_CORNERS := $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
+$(BUILD_DIR)/handoff/$(DESIGN)_%.lib: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/scripts/handoff.tcl \
+		flow/constraints/func.sdc flow/constraints/shift.sdc
+	@mkdir -p $(LOGS)
+	HANDOFF_CORNER=$* $(OPENROAD) flow/scripts/handoff.tcl 2>&1 | tee $(LOGS)/10_handoff_$*.log
+
+.PHONY: handoff
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_DIR)/handoff/$(DESIGN)_$(corner).lib)

@@ -88,6 +88,14 @@ foreach module [concat [list $top] [tee -q -s result.string select -list-mod "*\
 puts $report [format "%-16s %8d %8s %8s %12.0f" total $total_cells "" "" $total_area]
 close $report
 
+# Unit names
+# The placement regions find a cell's unit from its name, so ABC's cells and
+# nets get public names inside each unit, which the flattening then prefixes
+# with the unit's instance name.
+foreach unit $::env(SYNTH_UNITS) {
+    yosys rename -enumerate -pattern _%_ "$unit\$$top.*"
+}
+
 # One flat netlist
 setattr -mod -unset keep_hierarchy
 flatten

@@ -19,11 +19,47 @@ sdc = ["flow/constraints/func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 
+# Feed points: both ends of every met5 strap, where the chip grid's straps
+# cross the block's west and east edges (the integration notes' feed model)
+[power]
+sources.VPWR = [
+    ["met5", 20.78, 73.44], ["met5", 2196.88, 73.44], ["met5", 20.78, 127.84], ["met5", 2196.88, 127.84],
+    ["met5", 20.78, 182.24], ["met5", 2196.88, 182.24], ["met5", 20.78, 236.64], ["met5", 2196.88, 236.64],
+    ["met5", 20.78, 291.04], ["met5", 2196.88, 291.04], ["met5", 20.78, 345.44], ["met5", 2196.88, 345.44],
+    ["met5", 20.78, 399.84], ["met5", 2196.88, 399.84], ["met5", 20.78, 454.24], ["met5", 2196.88, 454.24],
+    ["met5", 20.78, 508.64], ["met5", 2196.88, 508.64], ["met5", 20.78, 563.04], ["met5", 2196.88, 563.04],
+    ["met5", 20.78, 617.44], ["met5", 2196.88, 617.44], ["met5", 20.78, 671.84], ["met5", 2196.88, 671.84],
+    ["met5", 20.78, 726.24], ["met5", 2196.88, 726.24], ["met5", 20.78, 780.64], ["met5", 2196.88, 780.64],
+    ["met5", 20.78, 835.04], ["met5", 2196.88, 835.04], ["met5", 20.78, 889.44], ["met5", 2196.88, 889.44],
+    ["met5", 20.78, 943.84], ["met5", 2196.88, 943.84], ["met5", 20.78, 998.24], ["met5", 2196.88, 998.24],
+    ["met5", 20.78, 1052.64], ["met5", 2196.88, 1052.64], ["met5", 20.78, 1107.04], ["met5", 2196.88, 1107.04],
+    ["met5", 20.78, 1161.44], ["met5", 2196.88, 1161.44], ["met5", 20.78, 1215.84], ["met5", 2196.88, 1215.84],
+    ["met5", 20.78, 1270.24], ["met5", 2196.88, 1270.24], ["met5", 20.78, 1324.64], ["met5", 2196.88, 1324.64],
+    ["met5", 20.78, 1379.04], ["met5", 2196.88, 1379.04],
+]
+sources.VGND = [
+    ["met5", 20.78, 46.24], ["met5", 2196.88, 46.24], ["met5", 20.78, 100.64], ["met5", 2196.88, 100.64],
+    ["met5", 20.78, 155.04], ["met5", 2196.88, 155.04], ["met5", 20.78, 209.44], ["met5", 2196.88, 209.44],
+    ["met5", 20.78, 263.84], ["met5", 2196.88, 263.84], ["met5", 20.78, 318.24], ["met5", 2196.88, 318.24],
+    ["met5", 20.78, 372.64], ["met5", 2196.88, 372.64], ["met5", 20.78, 427.04], ["met5", 2196.88, 427.04],
+    ["met5", 20.78, 481.44], ["met5", 2196.88, 481.44], ["met5", 20.78, 535.84], ["met5", 2196.88, 535.84],
+    ["met5", 20.78, 590.24], ["met5", 2196.88, 590.24], ["met5", 20.78, 644.64], ["met5", 2196.88, 644.64],
+    ["met5", 20.78, 699.04], ["met5", 2196.88, 699.04], ["met5", 20.78, 753.44], ["met5", 2196.88, 753.44],
+    ["met5", 20.78, 807.84], ["met5", 2196.88, 807.84], ["met5", 20.78, 862.24], ["met5", 2196.88, 862.24],
+    ["met5", 20.78, 916.64], ["met5", 2196.88, 916.64], ["met5", 20.78, 971.04], ["met5", 2196.88, 971.04],
+    ["met5", 20.78, 1025.44], ["met5", 2196.88, 1025.44], ["met5", 20.78, 1079.84], ["met5", 2196.88, 1079.84],
+    ["met5", 20.78, 1134.24], ["met5", 2196.88, 1134.24], ["met5", 20.78, 1188.64], ["met5", 2196.88, 1188.64],
+    ["met5", 20.78, 1243.04], ["met5", 2196.88, 1243.04], ["met5", 20.78, 1297.44], ["met5", 2196.88, 1297.44],
+    ["met5", 20.78, 1351.84], ["met5", 2196.88, 1351.84],
+]
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -52,33 +52,32 @@ set block [ord::get_db_block]
 lassign [macro_box *buffer_0*] - b0_y0 b0_x1 b0_y1
 lassign [macro_box *buffer_1*] b1_x0 - b1_x1 -
 lassign [macro_box *buffer_2*] b2_x0 - - -
-lassign [macro_box *buffer_5*] b5_x0 - b5_x1 b5_y1
-lassign [macro_box *fft_memory_0*] f0_x0 f0_y0 f0_x1 f0_y1
-lassign [macro_box *fft_memory_1*] f1_x0 - - f1_y1
+lassign [macro_box *buffer_5*] b5_x0 b5_y0 b5_x1 b5_y1
+lassign [macro_box *fft_memory_0*] f0_x0 - - -
+lassign [macro_box *fft_memory_1*] - - f1_x1 -
 lassign [macro_box *k_memory*] - k_y0 - k_y1
 set core_left [um [[$block getCoreArea] xMin]]
 set west_x [expr {$core_left + 10.0}]
-set band_x [expr {($core_left + $f0_x0) / 2.0}]
+set strip_west_x [expr {($core_left + $f1_x1) / 2.0}]
+set band_x [expr {($f1_x1 + $f0_x0) / 2.0}]
 set gap_1_x [expr {($b0_x1 + $b1_x0) / 2.0}]
-set channel_x [expr {($f0_x1 + $f1_x0) / 2.0}]
 set gap_2_x [expr {($b1_x1 + $b2_x0) / 2.0}]
-set south_y [expr {($b0_y1 + $f0_y0) / 2.0}]
-set north_y [expr {(max($f0_y1, $f1_y1, $b5_y1) + $k_y0) / 2.0}]
+set center_x [expr {($f0_x0 + $gap_2_x) / 2.0}]
+set south_y [expr {($b0_y1 + $b5_y0) / 2.0}]
+set north_y [expr {($b5_y1 + $k_y0) / 2.0}]
 set south_gap_y [expr {($b0_y0 + $b0_y1) / 2.0}]
-set middle_y [expr {($f0_y0 + $f0_y1) / 2.0}]
 set north_gap_y [expr {($k_y0 + $k_y1) / 2.0}]
-set band_south_y [expr {$b0_y1 + ($k_y0 - $b0_y1) / 4.0}]
-set band_north_y [expr {$b0_y1 + ($k_y0 - $b0_y1) * 3.0 / 4.0}]
+set band_south_y [expr {$b5_y0 + ($b5_y1 - $b5_y0) / 4.0}]
+set band_middle_y [expr {($b5_y0 + $b5_y1) / 2.0}]
+set band_north_y [expr {$b5_y0 + ($b5_y1 - $b5_y0) * 3.0 / 4.0}]
 
 # Trunk
 # The root sits in the first row north of B0, the nearest to the clock pin.
-# One branch runs east along the south strip, the other north through the
-# west part of the band and east along the north strip. Where a branch goes
-# on, the taps around a junction get a buffer of their own beside the trunk
-# buffer, so that the far taps do not wait for the near ones' load. Segments
-# run 0.7 to 1.6 mm: at the slow corner a clkbuf_16 stage takes 0.43 to 0.46
-# ns over them with slews under 0.26 ns, and one more stage on the way to the
-# north-east would add about 0.35 ns.
+# One branch runs east along the south strip, the other east to the band
+# between the FFT memories, north through it and east along the north strip.
+# Where a branch goes on, the taps around a junction get a buffer of their
+# own beside the trunk buffer, so that the far taps do not wait for the near
+# ones' load.
 set east_1_x [expr {$b5_x0 + ($b5_x1 - $b5_x0) / 4.0}]
 set east_2_x [expr {$b5_x0 + ($b5_x1 - $b5_x0) * 3.0 / 4.0}]
 set trunk [list \
@@ -87,8 +86,8 @@ set trunk [list \
     south_1_taps root $gap_1_x $south_y 1 \
     south_2 south_1 $gap_2_x $south_y 1 \
     south_3 south_1 $east_2_x $south_y 1 \
-    north_1 root $f0_x0 $north_y 0 \
-    north_1_taps root $f0_x0 $north_y 1 \
+    north_1 root $band_x $north_y 0 \
+    north_1_taps root $band_x $north_y 1 \
     north_2 north_1 $gap_2_x $north_y 1 \
     north_3 north_1 $east_2_x $north_y 1 \
 ]
@@ -113,26 +112,24 @@ foreach {name feed x y feeds_taps} $trunk {
 # each clock domain among its sinks: a copy of the unit's clock gate for a
 # gated domain, a buffer for the free clock. The gates thus sit at the taps,
 # one level above the local trees, and no sink is more than one gate deep.
-# The taps lie where the strips cross the gaps between macros, in the middle
-# of each gap, and two in the west part of the band, so that no local tree
-# spans more than about 300 um. Each tap and each macro's own tap hang on
-# the nearest trunk buffer.
-set center_x [expr {($channel_x + $gap_2_x) / 2.0}]
+# The taps lie along the strips, where they cross the gaps between macros
+# and about every 400 um between, in the rows' gaps, and three in the band
+# between the FFT memories, so that no local tree spans more than about 300
+# um. Each tap and each macro's own tap hang on the nearest trunk buffer.
 set taps [list \
     band_south $band_x $band_south_y \
+    band_middle $band_x $band_middle_y \
     band_north $band_x $band_north_y \
     gap_1_row_south $gap_1_x $south_gap_y \
     gap_2_row_south $gap_2_x $south_gap_y \
+    west_south $strip_west_x $south_y \
     gap_1_south $gap_1_x $south_y \
-    channel_south $channel_x $south_y \
     center_south $center_x $south_y \
     gap_2_south $gap_2_x $south_y \
     east_1_south $east_1_x $south_y \
     east_2_south $east_2_x $south_y \
-    channel_middle $channel_x $middle_y \
-    gap_2_middle $gap_2_x $middle_y \
+    west_north $strip_west_x $north_y \
     gap_1_north $gap_1_x $north_y \
-    channel_north $channel_x $north_y \
     center_north $center_x $north_y \
     gap_2_north $gap_2_x $north_y \
     east_1_north $east_1_x $north_y \

@@ -24,13 +24,13 @@ report_dft_config
 # Checker cells
 # The kit cells of the accumulator checkers must stay as they were
 # instantiated, so that resizing and buffer removal leave the check carries
-# their own drivers. ABC's cells of the same masters have private names. The
+# their own drivers. ABC's cells of the same masters have numbered names. The
 # nets that they drive are kept too, because the resizer stops on a net whose
 # kept driver it cannot buffer.
 set checkers 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master in $::env(CHECKER_CELLS) && ![regexp {^_\d+_$} [$inst getName]]} {
+    if {$master in $::env(CHECKER_CELLS) && ![regexp {(^|\.)_\d+_$} [$inst getName]]} {
         $inst setDoNotTouch 1
         foreach term [$inst getITerms] {
             if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {

@@ -2,7 +2,6 @@
 
 source flow/scripts/load.tcl
 read_checkpoint 2_1_floorplan
-source $build/outline.tcl
 set block [ord::get_db_block]
 
 # Macros by master and unit
@@ -34,20 +33,19 @@ set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
-set core_top_b $outline(core_top_b)
+set core_top [ord::dbu_to_microns [$core yMax]]
 set gap $::env(MACRO_GAP)
 set halo $::env(MACRO_HALO)
 
 # Arrangement
 # In R0 a macro's port 0 pins lie on its south edge, with the address and
-# clock pins on the west edge near its southwest corner. Three rows share the
-# height of revision B's core, which binds: the south row B0 to B2 mirrored
-# (MX) so that its pins face north, the north row K, B3, B4 unmirrored with
-# pins facing south, and between them a band with F0 (R0) and F1 (MY) side by
-# side and B5 at the east end, all pins facing south. Every row is flush with
-# the east edge of the core. The detector's interface enters through the gap
-# between K and B3, and the symbol stream leaves on the east edge between B2
-# and B5.
+# clock pins on the west edge near its southwest corner. The south row B0 to
+# B2 is mirrored (MX) so that its pins face north, and the north row K, B3, B4
+# faces south. In the middle band F1 is mirrored (MY) against the west edge
+# with its pins facing south, F0 (MX) faces north, and B5 stands at the east
+# edge. The free part of the band lies between the FFT memories, beside the
+# address pins of both, and holds the estimator. F0 and B5 leave a routing
+# channel, which also serves B5's address pins and F0's tied port 1.
 proc place_row {insts orientations y {span 0}} {
     global core_right core_left gap
     set spacing $gap
@@ -66,6 +64,12 @@ proc place_row {insts orientations y {span 0}} {
     return [expr {round($west * 200) / 200.0}]
 }
 
+proc place_at {inst x y orientation} {
+    set x [expr {round($x * 200) / 200.0}]
+    set y [expr {round($y * 200) / 200.0}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+}
+
 # The rows of three leave a west channel when the core is wide enough for one
 # of at least 14 um, which gets a tap cell in each row. Otherwise they span the
 # core with wider gaps, and the west pins and the clock trunk use the strips.
@@ -76,18 +80,71 @@ set span [expr {$core_right - $core_left - $row_width < 14.0}]
 
 # Rows
 set west_south [place_row $south_row {MX MX MX} $core_bottom $span]
-set north_y [expr {$core_top_b - [height $bank]}]
+set north_y [expr {$core_top - [height $bank]}]
 set west_north [place_row [list $bank $buffer(3) $buffer(4)] {R0 R0 R0} $north_y $span]
 
 # Middle band
-# The band's strips below and above it are kept even, with B5's top edge on
-# the same 6.9 um pattern as the rows.
-set south_top [expr {$core_bottom + [height $buffer(0)]}]
-set band_y [expr {($south_top + $north_y - [height $buffer(5)]) / 2.0}]
+# The band stands in the middle, or higher by MACRO_BAND_RAISE, with B5's
+# top edge on the same 6.9 um pattern as the rows. Raised by 25 um, it left
+# the bank too little room in the north strip.
+set south_top [expr {$core_bottom + [height $bank]}]
+set band_y [expr {($south_top + $north_y - [height $buffer(5)]) / 2.0 + $::env(MACRO_BAND_RAISE)}]
 set band_top [expr {$band_y + [height $buffer(5)]}]
 set band_top [expr {round(($band_top - 0.8) / 6.9) * 6.9 + 0.8}]
-set band_y [expr {round(($band_top - [height $buffer(5)]) * 200) / 200.0}]
-set west_band [place_row [list $fft(0) $fft(1) $buffer(5)] {R0 MY R0} $band_y]
+set band_y [expr {$band_top - [height $buffer(5)]}]
+set b5_x [expr {$core_right - [width $buffer(5)]}]
+place_at $buffer(5) $b5_x $band_y R0
+place_at $fft(1) $core_left [expr {$band_top - [height $fft(1)]}] MY
+place_at $fft(0) [expr {$b5_x - $::env(MACRO_CHANNEL) - [width $fft(0)]}] $band_y MX
+set west_band $core_left
+
+# Pin edges on the routing grid
+# The global router's cells are 6.9 um square from the die's origin, and a
+# cell that a macro's edge cuts keeps little of its capacity. Each macro
+# moves by less than a cell so that its port 0 edges, data and address, cut
+# about 0.8 um into the cell that holds their pins. Flush macros move only
+# inward.
+set gcell [ord::microns_to_dbu $::env(GCELL_UM)]
+set reach [ord::microns_to_dbu 0.8]
+proc grid_shift {edge low} {
+    global gcell reach
+    # Offset that brings a low edge to a cell's top minus the reach, or a
+    # high edge to a cell's bottom plus it
+    if {$low} {
+        set shift [expr {(($gcell - $reach) - $edge % $gcell + $gcell) % $gcell}]
+    } else {
+        set shift [expr {($reach - $edge % $gcell + $gcell) % $gcell}]
+    }
+    # Within 0.2 um is near enough
+    if {$shift <= 200 || $shift >= $gcell - 200} { return 0 }
+    return [list $shift [expr {$shift - $gcell}]]
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    switch [$inst getOrient] {
+        R0 { set data south; set address west }
+        MX { set data north; set address west }
+        MY { set data south; set address east }
+        R180 { set data north; set address east }
+    }
+    set x_options [expr {$address eq "west" ? [grid_shift [$box xMin] 1] : [grid_shift [$box xMax] 0]}]
+    set y_options [expr {$data eq "south" ? [grid_shift [$box yMin] 1] : [grid_shift [$box yMax] 0]}]
+    set moves {}
+    foreach {axis options low high} [list x $x_options [expr {[$core xMin] - [$box xMin]}] [expr {[$core xMax] - [$box xMax]}] \
+            y $y_options [expr {[$core yMin] - [$box yMin]}] [expr {[$core yMax] - [$box yMax]}]] {
+        set best ""
+        foreach shift $options {
+            if {$shift < $low || $shift > $high} continue
+            if {$best eq "" || abs($shift) < abs($best)} { set best $shift }
+        }
+        if {$best eq ""} { set best 0 }
+        lappend moves [expr {$best / 5 * 5}]
+    }
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + [lindex $moves 0]}] [expr {$y + [lindex $moves 1]}]
+}
 
 foreach west [list $west_south $west_north $west_band] {
     if {$west - $core_left < 14.0 && $west != $core_left} {
@@ -122,14 +179,20 @@ foreach inst [$block getInsts] {
 
 # Keep-out
 # Rows within the halo of a macro are cut, so no cell lands at its edges.
-cut_rows -halo_width_x $halo -halo_width_y $halo
+# Pieces narrower than a tap's reach are removed, since they get no tap.
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $::env(TAP_DISTANCE)
 
-# Revision A's north strip
-# Revision A keeps the strip that revision B gives up free of rows, so both
-# revisions place, power and time alike. The strip still counts as core area
-# for the starting utilization.
+# The channel between F0 and B5 is kept for routing. The buffer's read data
+# and write bus cross the band there between the strips, about 150 nets, and
+# with cells in it the crossing overflowed.
+set channel_x0 [[$fft(0) getBBox] xMax]
+set channel_x1 [[$buffer(5) getBBox] xMin]
+set channel_y0 [[$buffer(5) getBBox] yMin]
+set channel_y1 [[$buffer(5) getBBox] yMax]
 foreach row [$block getRows] {
-    if {[ord::dbu_to_microns [[$row getBBox] yMax]] > $core_top_b + 0.001} {
+    set box [$row getBBox]
+    if {[$box xMin] >= $channel_x0 && [$box xMax] <= $channel_x1
+            && [$box yMin] >= $channel_y0 && [$box yMax] <= $channel_y1} {
         odb::dbRow_destroy $row
     }
 }

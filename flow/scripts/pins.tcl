@@ -73,18 +73,22 @@ proc gap_center {west east} {
 pin_row [ports s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tready] $vertical north \
     [gap_center *k_memory* *buffer_3*] 1.38
 
-# Symbol stream, east, between B2 and B5, low on the edge and near the clock
-set east_center [expr {([macro_edge *buffer_2* yMax] + [macro_edge *buffer_5* yMin]) / 2.0}]
+# Symbol stream, east, in the south strip, low on the edge and near the
+# clock. The east and west rows sit at a fixed height over the south row,
+# which stands in the same place in both revisions, so they keep their
+# coordinates when revision B's band moves down.
+set strip_pins [expr {[macro_edge *buffer_2* yMax] + $::env(PIN_STRIP_HEIGHT)}]
+set east_center $strip_pins
 pin_row [ports m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tready] $horizontal east $east_center 1.36
 
-# AXI4-Lite, south: the write channels under the gap between B0 and B1, the
-# read channels with the interrupt and error under the gap between B1 and B2
+# AXI4-Lite, south, all under the gap between B0 and B1, so that the
+# register file sits in one place below the band. The rows spill under the
+# macros' edges and reach the gap in the die's margin.
 pin_row [ports s_axil_awaddr* s_axil_awvalid s_axil_awready s_axil_wdata* s_axil_wstrb* \
-    s_axil_wvalid s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_bready] $vertical south \
-    [gap_center *buffer_0* *buffer_1*] 0.92
-pin_row [ports s_axil_araddr* s_axil_arvalid s_axil_arready s_axil_rdata* s_axil_rresp* \
+    s_axil_wvalid s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_bready \
+    s_axil_araddr* s_axil_arvalid s_axil_arready s_axil_rdata* s_axil_rresp* \
     s_axil_rvalid s_axil_rready irq parity_err] $vertical south \
-    [gap_center *buffer_1* *buffer_2*] 0.92
+    [gap_center *buffer_0* *buffer_1*] 0.92
 
 # Clock at the southwest corner, on the west edge, where the chip's spine ends
 set clock_y [expr {[macro_edge *buffer_0* yMin] + 20.0}]
@@ -97,7 +101,7 @@ set west_span [expr {([llength $west_names] - 1) * 2.72}]
 if {[macro_edge *buffer_0* xMin] - [ord::dbu_to_microns [[$block getCoreArea] xMin]] >= 14.0} {
     set west_center [expr {$clock_y + 30.0 + $west_span / 2.0}]
 } else {
-    set west_center [expr {([macro_edge *buffer_0* yMax] + [macro_edge *buffer_5* yMin]) / 2.0}]
+    set west_center $strip_pins
 }
 pin_row $west_names $horizontal west $west_center 2.72
 

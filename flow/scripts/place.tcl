@@ -9,10 +9,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 set reports $build/reports
 
-# Density by region
-# Regions follow the macro arrangement: the rows' gaps, the strips between
-# the rows, the west part of the middle band and its channels. A cell counts
-# where its centre lies. The area is the region's core area.
+# Regions of the arrangement
+# Each is a box of free area between the macros, named by its place. A cell
+# counts where its centre lies, and a region's area is its core area.
 proc bbox {pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -27,15 +26,15 @@ proc bbox {pattern} {
     return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
         [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
 }
-lassign [bbox *buffer_0*] b0_x0 b0_y0 b0_x1 b0_y1
+lassign [bbox *buffer_0*] - south_y0 b0_x1 south_y1
 lassign [bbox *buffer_1*] b1_x0 - b1_x1 -
 lassign [bbox *buffer_2*] b2_x0 - - -
-lassign [bbox *k_memory*] k_x0 k_y0 k_x1 k_y1
+lassign [bbox *k_memory*] - north_y0 k_x1 north_y1
 lassign [bbox *buffer_3*] b3_x0 - b3_x1 -
 lassign [bbox *buffer_4*] b4_x0 - - -
-lassign [bbox *fft_memory_0*] f0_x0 f0_y0 f0_x1 f0_y1
-lassign [bbox *fft_memory_1*] f1_x0 - f1_x1 -
-lassign [bbox *buffer_5*] b5_x0 b5_y0 - b5_y1
+lassign [bbox *fft_memory_1*] - f1_y0 f1_x1 -
+lassign [bbox *fft_memory_0*] f0_x0 - f0_x1 f0_y1
+lassign [bbox *buffer_5*] b5_x0 band_y0 - band_y1
 set core [$block getCoreArea]
 set left [ord::dbu_to_microns [$core xMin]]
 set right [ord::dbu_to_microns [$core xMax]]
@@ -44,18 +43,18 @@ foreach row [$block getRows] {
     set rows_top [expr {max($rows_top, [ord::dbu_to_microns [[$row getBBox] yMax]])}]
 }
 set regions [list \
-    "west channel, south row" $left $b0_y0 $b0_x0 $b0_y1 \
-    "south gap B0-B1" $b0_x1 $b0_y0 $b1_x0 $b0_y1 \
-    "south gap B1-B2" $b1_x1 $b0_y0 $b2_x0 $b0_y1 \
-    "south strip" $left $b0_y1 $right $b5_y0 \
-    "middle band, west" $left $b5_y0 $f0_x0 $b5_y1 \
-    "middle band, channels" $f0_x1 $b5_y0 $b5_x0 $b5_y1 \
-    "middle band, over F0" $f0_x0 $f0_y1 $f0_x1 $b5_y1 \
-    "north strip" $left $b5_y1 $right $k_y0 \
-    "west channel, north row" $left $k_y0 $k_x0 $k_y1 \
-    "north gap K-B3" $k_x1 $k_y0 $b3_x0 $k_y1 \
-    "north gap B3-B4" $b3_x1 $k_y0 $b4_x0 $k_y1 \
+    "south gap B0-B1" $b0_x1 $south_y0 $b1_x0 $south_y1 \
+    "south gap B1-B2" $b1_x1 $south_y0 $b2_x0 $south_y1 \
+    "south strip, west" $left $south_y1 $f1_x1 $band_y0 \
+    "south strip" $f1_x1 $south_y1 $right $band_y0 \
+    "band under F1" $left $band_y0 $f1_x1 $f1_y0 \
+    "band between F1 and F0" $f1_x1 $band_y0 $f0_x0 $band_y1 \
+    "band over F0" $f0_x0 $f0_y1 $f0_x1 $band_y1 \
+    "north strip" $left $band_y1 $right $north_y0 \
+    "north gap K-B3" $k_x1 $north_y0 $b3_x0 $north_y1 \
+    "north gap B3-B4" $b3_x1 $north_y0 $b4_x0 $north_y1 \
 ]
+
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
@@ -143,12 +142,22 @@ set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 # Nets into the kept checker cells
 # The resizer stops on a net that it cannot buffer before kept loads, so these
 # nets are kept too, and their drivers are sized up ahead of repair instead.
+# A constant into a checker is left free, so that every load gets a tie
+# cell of its own below.
+proc tie_driven {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && [[[$term getInst] getMaster] getName] eq $::env(TIE_CELL)} {
+            return 1
+        }
+    }
+    return 0
+}
 set checker_inputs {}
 foreach inst [$block getInsts] {
     if {![$inst isDoNotTouch]} continue
     foreach term [$inst getITerms] {
         set net [$term getNet]
-        if {[$term isInputSignal] && $net ne "NULL" && ![$net isDoNotTouch]} {
+        if {[$term isInputSignal] && $net ne "NULL" && ![$net isDoNotTouch] && ![tie_driven $net]} {
             $net setDoNotTouch 1
             lappend checker_inputs $net
         }

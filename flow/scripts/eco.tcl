@@ -1,0 +1,83 @@
+# Timing ECO on the routed database, one corner a session: setup at the slow
+# corner, then hold at the fast corner
+
+source flow/scripts/load.tcl
+read_checkpoint $::env(ECO_INPUT)
+set corner $::env(ECO_CORNER)
+set check $::env(ECO_CHECK)
+read_views $corner
+set block [ord::get_db_block]
+set reports $build/reports
+set_thread_count $::env(ROUTE_THREADS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock met3-$::env(MAX_ROUTING_LAYER)
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+
+# Extracted parasitics, with the rules that sign-off takes for the corner.
+# The SDC is read again once they are in, since its port budgets follow the
+# tree's arrivals.
+proc extract {} {
+    global corner
+    set rules $::env(RCX_RULES_DIR)/rules.openrcx.sky130A.$::env(RCX_RULES_$corner).calibre
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $rules
+    set ::clock_tree_built 1
+    read_sdc flow/constraints/func.sdc
+    set_propagated_clock [all_clocks]
+}
+
+proc slack {} {
+    global check
+    return [sta::worst_slack_cmd [expr {$check eq "setup" ? "max" : "min"}]]
+}
+
+extract
+set before [expr {[slack] * 1e9}]
+puts [format "%s at %s before the ECO: %.3f ns" $check $corner $before]
+
+if {$before < $::env(ECO_MARGIN_NS)} {
+    # Where each cell stands before repair, so that only the nets of new,
+    # moved or resized cells lose their wires
+    set places {}
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    }
+    remove_fillers
+    global_route -start_incremental
+    if {$check eq "setup"} {
+        repair_timing -setup -setup_margin $::env(ECO_MARGIN_NS) -skip_pin_swap
+    } else {
+        repair_timing -hold -hold_margin $::env(ECO_MARGIN_NS)
+    }
+    detailed_placement
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] && [dict get $places $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $changed {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "ECO nets to route again: [dict size $changed]"
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -output_drc $reports/$::env(ECO_NAME)_drc.rpt -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    extract
+}
+
+set after [expr {[slack] * 1e9}]
+set record [open $reports/$::env(ECO_NAME).txt w]
+puts $record [format "%s at %s: %.3f ns before, %.3f ns after" $check $corner $before $after]
+close $record
+puts [format "%s at %s after the ECO: %.3f ns" $check $corner $after]
+write_checkpoint $::env(ECO_NAME)
