@@ -45,7 +45,7 @@ ci: function flow_ci early checker xcheck accuracy
 # the routed design. Every item runs, and the target fails if any failed.
 .PHONY: signoff own_checks
 signoff: gds handoff
-	signoff run signoff/despreader.toml 2>&1 | tee build/a/logs/signoff.log; \
+	signoff run signoff/despreader.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/a/logs/signoff.log; \
 		status=$${PIPESTATUS[0]}; $(MAKE) own_checks || status=1; exit $$status
 
 own_checks: build/a/final.odb build/a/reports/scan_chains.txt

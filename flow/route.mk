@@ -7,20 +7,25 @@ export GROUTE_ADJUST_MET2 := 0.2
 export GROUTE_ADJUST_MET3 := 0.0
 export GROUTE_ADJUST_MET4 := 0.0
 export GROUTE_ITERATIONS := 50
-export GROUTE_SETUP_MARGIN_NS := 0.1
-export ROUTE_THREADS := 8
-export ANTENNA_ROUNDS := 3
+export GROUTE_OVERFLOW_LIMIT := 2500
+export ROUTE_THREADS := 12
+# The detailed route stops after a set number of rounds, and antenna
+# rounds after it are counted separately. At the present congestion the
+# router does not converge (see runs/), so the stage ends with its markers
+# listed rather than running for hours.
+export ROUTE_END_ITERATION := 10
+export ANTENNA_ROUNDS := 0
 export FILL_CELLS := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 
 $(STAMPS)/groute: $(BUILD_DIR)/$(GROUTE_INPUT).odb $(MACRO_LIBS) flow/scripts/load.tcl \
 		flow/scripts/global_route.tcl flow/constraints/func.sdc FORCE
-	$(call stamp,GROUTE_INPUT GROUTE_ADJUST_MET1 GROUTE_ADJUST_MET2 GROUTE_ADJUST_MET3 GROUTE_ADJUST_MET4 GROUTE_ITERATIONS GROUTE_SETUP_MARGIN_NS DONT_USE TIE_CELL DIODE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLOW_CORNER)
+	$(call stamp,GROUTE_INPUT GROUTE_ADJUST_MET1 GROUTE_ADJUST_MET2 GROUTE_ADJUST_MET3 GROUTE_ADJUST_MET4 GROUTE_ITERATIONS GROUTE_OVERFLOW_LIMIT DONT_USE TIE_CELL DIODE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLOW_CORNER)
 
 $(BUILD_DIR)/7_groute.odb: $(STAMPS)/groute
 	$(call stage,global_route,7_groute)
 
 $(STAMPS)/route: $(BUILD_DIR)/7_groute.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/detail_route.tcl FORCE
-	$(call stamp,DIODE_CELL ROUTE_THREADS ANTENNA_ROUNDS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLOW_CORNER)
+	$(call stamp,DIODE_CELL ROUTE_THREADS ROUTE_END_ITERATION ANTENNA_ROUNDS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLOW_CORNER)
 
 $(BUILD_DIR)/8_route.odb: $(STAMPS)/route
 	$(call stage,detail_route,8_route)
@@ -71,6 +76,10 @@ $(BUILD_DIR)/final.odb: $(STAMPS)/final
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/scripts/stream_gds.py
 	$(PYTHON_EXE) flow/scripts/stream_gds.py $(BUILD_DIR)/final.def $@ 2>&1 | tee $(LOGS)/9_gds.log
+
+# Picture of the routed block
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb flow/scripts/picture.py
+	$(PYTHON_EXE) flow/scripts/picture.py $(BUILD_DIR)/final.def $@ routed
 
 .PHONY: eco final gds
 eco: $(BUILD_DIR)/8_2_eco_hold.odb

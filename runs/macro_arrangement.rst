@@ -132,5 +132,31 @@ GCells along the south row's pin edge (capacity 1 or 2 there) and at the
 mouths of the F0-B5 channel, where the strips' cells crowd. More iterations
 do not clear it.
 
+With the clock tree
+-------------------
+
+The trials above place the netlist before scan stitching and the clock tree.
+Through the whole flow, with the tree, the hold repair and the repair at
+global route, the routes of the chosen arrangement came out worse (0.2, 0.2,
+0 and 0, 50 iterations):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Overflow
+   * - channel between ``F0`` and ``B5`` (``make groute``, commit ``e546fe9``
+       before the row fix of design review N1)
+     - 1,863
+   * - channel at the east edge, ``B5`` mirrored beside ``F0`` (scratch
+       flow; 1,589 before the tree)
+     - 3,721
+
+The channel at the east edge put ``B5``'s data pins over ``B2``'s in the
+south strip and moved the crossing nets away from the band, and it was
+dropped. The remaining overflow is single tracks in scattered GCells, about
+0.5% of the demand, so the global route stage lets a route of up to 2,500
+go on to detailed routing, which decides whether it can absorb it.
+
 Not checked here: detailed routing of any trial, and timing beyond the worst
 slack at global route (-0.2 to -2.6 ns with ideal clocks and no repair).

@@ -10,7 +10,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock met3-$::env(MAX_ROUTING_LAYER)
 
 # Route
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+detailed_route -droute_end_iter $::env(ROUTE_END_ITERATION) \
     -output_drc $reports/8_route_drc.rpt -save_guide_updates -verbose 1
 
 # Antennas
@@ -30,7 +30,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
     if {$violations == 0} break
     repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
     global_connect
-    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    detailed_route -droute_end_iter $::env(ROUTE_END_ITERATION) \
         -output_drc $reports/8_route_drc.rpt -save_guide_updates -verbose 1
 }
 foreach net $kept_nets {

@@ -16,10 +16,10 @@ set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 # Extracted parasitics, with the rules that sign-off takes for the corner.
 # The SDC is read again once they are in, since its port budgets follow the
 # tree's arrivals.
+define_process_corner -ext_model_index 0 $corner
 proc extract {} {
     global corner
     set rules $::env(RCX_RULES_DIR)/rules.openrcx.sky130A.$::env(RCX_RULES_$corner).calibre
-    define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $rules
     set ::clock_tree_built 1
     read_sdc flow/constraints/func.sdc
@@ -67,7 +67,7 @@ if {$before < $::env(ECO_MARGIN_NS)} {
     }
     puts "ECO nets to route again: [dict size $changed]"
     global_route -end_incremental
-    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    detailed_route \
         -output_drc $reports/$::env(ECO_NAME)_drc.rpt -verbose 1
     filler_placement $::env(FILL_CELLS)
     global_connect

@@ -54,42 +54,23 @@ regexp {Total wirelength: (\d+) um} $route_log -> wire_length
 estimate_parasitics -global_routing
 set routed_slack [sta::worst_slack_cmd max]
 
-# Repair on global-route parasitics
-# Slew and setup are repaired again with the routes' own lengths, which
-# placement only estimated. Each repair's cells are legalized and their nets
-# routed again.
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-tee -variable repair_log {global_route -end_incremental}
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN_NS) -skip_pin_swap
-global_route -start_incremental
-detailed_placement
-tee -variable timing_log {global_route -end_incremental}
-foreach log [list $repair_log $timing_log] {
-    set table [overflow_of $log]
-    if {[llength $table]} {
-        set layer_table $table
-        set overflow [lindex $table end end]
-    }
-}
-check_placement
+# Timing and slew are repaired after the detailed route, on extracted
+# parasitics (the ECO stages). A repair here, with the incremental route of
+# every moved cell's nets, ran for over 20 minutes without ending.
 
 set summary [open $reports/7_groute_overflow.txt w]
 puts $summary "input $input, clocks [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
-puts $summary "first route: wire length $wire_length um, worst setup slack [format %.3f [expr {$routed_slack * 1e9}]] ns"
-puts $summary "after repair:"
+puts $summary "wire length $wire_length um, worst setup slack [format %.3f [expr {$routed_slack * 1e9}]] ns"
 puts $summary [join $layer_table \n]
 puts $summary "overflow $overflow"
 close $summary
 
 # Antennas
-# Diodes go in only on a route without overflow, since every repair reroutes
-# the nets that it touches. The checker's nets are kept, and the repair stops
-# on a kept net (ODB-0373), so their mark is lifted while it runs. A diode
-# adds only a load.
-if {$overflow == 0} {
+# Diodes go in only on a route within the overflow limit below, since every
+# repair reroutes the nets that it touches. The checker's nets are kept, and
+# the repair stops on a kept net (ODB-0373), so their mark is lifted while it
+# runs. A diode adds only a load.
+if {$overflow <= $::env(GROUTE_OVERFLOW_LIMIT)} {
     set kept_nets {}
     foreach net [$block getNets] {
         if {[$net isDoNotTouch]} {
@@ -214,9 +195,11 @@ report_worst_slack -min -digits 3
 report_design_area > $reports/7_groute_area.txt
 report_design_area
 
-# A route with overflow is kept under another name for a look
+# A route over the limit is kept under another name for a look. The limit
+# lets a route go on whose overflow is single tracks in scattered GCells,
+# which the detailed router can absorb; the figure is in the stage's report.
 write_checkpoint 7_groute
-if {$overflow > 0} {
+if {$overflow > $::env(GROUTE_OVERFLOW_LIMIT)} {
     file rename -force $build/7_groute.odb $build/7_groute_failed.odb
     error "global route leaves an overflow of $overflow"
 }

@@ -1,4 +1,5 @@
-"""Picture of a placed design from its DEF: cells, macros, power straps and pins."""
+"""Picture of a placed or routed design from its DEF: cells, macros, power
+straps and pins, and with a third argument "routed" the signal wires."""
 
 import os
 import re
@@ -8,12 +9,13 @@ import klayout.db as db
 import klayout.lay as lay
 
 definition, picture = sys.argv[1], sys.argv[2]
+routed = len(sys.argv) > 3 and sys.argv[3] == "routed"
 
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = [os.environ["TECH_LEF"], os.environ["CELL_LEF"], *os.environ["MACRO_LEFS"].split()]
 config.read_lef_with_def = False
-config.produce_routing = False
+config.produce_routing = routed
 config.produce_via_geometry = False
 config.produce_obstructions = False
 config.produce_blockages = False
@@ -53,6 +55,7 @@ view.max_hier()
 styles = [
     ("cells", 0x3060c0, 0x6090e0, 0),
     ("macros", 0x208020, 0xc0e0c0, 0),
+    *([("met2", 0xe0a020, 0xe0a020, 0), ("met3", 0x20a0a0, 0x20a0a0, 0), ("met4", 0xa040c0, 0xa040c0, 0)] if routed else []),
     ("met5", 0xd04040, 0xd04040, 0),
     ("met2.PIN", 0x000000, 0x000000, 0),
     ("met3.PIN", 0x000000, 0x000000, 0),
