@@ -90,9 +90,11 @@ the channel the crossing overflowed. The strips above and below the band
 are about 101 um tall.
 
 Each macro is moved by less than 6.9 um so that its data and address edges
-cut about 0.8 um into the global router's cells that hold their pins. A
-cell that a macro's edge cuts deeper keeps little capacity, and at ``B2``'s
-and ``B5``'s address pins, 3.7 um deep, the route overflowed.
+cut about 0.8 um into the global router's cells that hold their pins, as the
+kit's notes advise. A cell that a macro's edge cuts deeper keeps little
+capacity. ``B2``'s and ``B5``'s address pins, 3.7 um deep, were among the
+overflowed places of one route, but on the trial placement the aligned
+macros gave about the same overflow as before (146 against 134).
 
 This arrangement replaced the plan's first one, in which ``F0``, ``F1`` and
 ``B5`` all faced the strip above the south row and all the logic lived in

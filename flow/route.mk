@@ -8,6 +8,9 @@ export GROUTE_ADJUST_MET3 := 0.0
 export GROUTE_ADJUST_MET4 := 0.0
 export GROUTE_ITERATIONS := 50
 export GROUTE_OVERFLOW_LIMIT := 2500
+# Each antenna round reroutes its nets with the full congestion search, about
+# four minutes a pass here, and five rounds had not ended after 30 minutes
+export ANTENNA_ITERATIONS := 1
 export ROUTE_THREADS := 12
 # The detailed route stops after a set number of rounds, and antenna
 # rounds after it are counted separately. At the present congestion the
@@ -19,7 +22,7 @@ export FILL_CELLS := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_s
 
 $(STAMPS)/groute: $(BUILD_DIR)/$(GROUTE_INPUT).odb $(MACRO_LIBS) flow/scripts/load.tcl \
 		flow/scripts/global_route.tcl flow/constraints/func.sdc FORCE
-	$(call stamp,GROUTE_INPUT GROUTE_ADJUST_MET1 GROUTE_ADJUST_MET2 GROUTE_ADJUST_MET3 GROUTE_ADJUST_MET4 GROUTE_ITERATIONS GROUTE_OVERFLOW_LIMIT DONT_USE TIE_CELL DIODE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLOW_CORNER)
+	$(call stamp,GROUTE_INPUT GROUTE_ADJUST_MET1 GROUTE_ADJUST_MET2 GROUTE_ADJUST_MET3 GROUTE_ADJUST_MET4 GROUTE_ITERATIONS GROUTE_OVERFLOW_LIMIT ANTENNA_ITERATIONS DONT_USE TIE_CELL DIODE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLOW_CORNER)
 
 $(BUILD_DIR)/7_groute.odb: $(STAMPS)/groute
 	$(call stage,global_route,7_groute)

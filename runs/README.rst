@@ -89,6 +89,33 @@ otherwise; area is the standard-cell area without fill.
      - 65,458
      -
      - 340,711
+   * - :doc:`macro_arrangement` (trial t8, scratch flow)
+     - e546fe9
+     - global route
+     - -0.20
+     -
+     -
+     - 5,390
+     -
+     -
+   * - :doc:`macro_arrangement` (trial t11, adjustments 0.2, 0.2, 0, 0)
+     - e546fe9
+     - global route
+     - -0.59
+     -
+     -
+     - 134
+     -
+     -
+   * - :doc:`route_a` (through the tree)
+     - 7b194a4
+     - global route
+     - -0.669
+     -
+     - +0.101
+     - 1,863
+     -
+     -
    * - :doc:`clock_tree_trial`
      - 7fbdb7c
      - trial tree

@@ -78,7 +78,7 @@ if {$overflow <= $::env(GROUTE_OVERFLOW_LIMIT)} {
             lappend kept_nets $net
         }
     }
-    repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
+    repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin 30
     foreach net $kept_nets {
         $net setDoNotTouch 1
     }
