@@ -48,7 +48,8 @@ congestion iterations::
     met4            125104         29145           23.30%             0 /  2 / 124
     Total           729259        328154           45.00%             6 /  7 / 1863
 
-The worst setup slack on global-route parasitics is -0.669 ns. The overflow
+The worst setup slack on global-route parasitics is -0.669 ns (TNS -2.495 ns,
+hold at ss +0.296 ns). The overflow
 is single tracks in scattered GCells, 0.5% of the demand, with hot spots at
 the south mouth of the channel between ``F0`` and ``B5`` (where ``B2``'s and
 ``B5``'s address pins, the crossing nets and the south strip meet) and at
@@ -65,11 +66,15 @@ after each:
 - Antenna repair found 940 nets over the ratio, inserted 2,793 diodes (the
   SRAM inputs now state their gate area) and rerouted 2,659 nets. Each
   reroute takes the full congestion search, about four minutes, and five
-  rounds had not ended after 30 minutes. The stage now runs one round.
+  rounds had not ended after 30 minutes, nor one round after 25. The
+  global route stage now leaves antennas alone (``ANTENNA_ITERATIONS = 0``),
+  and the detailed route stage's antenna rounds are also off
+  (``ANTENNA_ROUNDS = 0``) while the route itself does not converge, so the
+  940 nets stay unrepaired and ``antenna`` stays open.
 - A detailed route trial on an earlier global route of this arrangement
   (overflow 1,863, eight threads) went from 57,242 markers after the first
   round to 48,795 and 46,248 after the next two, far slower than a route
-  with room. The stage is capped at ten rounds, so that it ends with its
+  with room. The stage is capped at six rounds, so that it ends with its
   markers listed.
 
 Not run to an end in this session: the detailed route of the committed flow,

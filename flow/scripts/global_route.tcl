@@ -70,7 +70,7 @@ close $summary
 # repair reroutes the nets that it touches. The checker's nets are kept, and
 # the repair stops on a kept net (ODB-0373), so their mark is lifted while it
 # runs. A diode adds only a load.
-if {$overflow <= $::env(GROUTE_OVERFLOW_LIMIT)} {
+if {$overflow <= $::env(GROUTE_OVERFLOW_LIMIT) && $::env(ANTENNA_ITERATIONS) > 0} {
     set kept_nets {}
     foreach net [$block getNets] {
         if {[$net isDoNotTouch]} {
