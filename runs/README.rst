@@ -111,11 +111,20 @@ otherwise; area is the standard-cell area without fill.
      - 7b194a4
      - global route
      - -0.669
-     -
+     - -2.495
      - +0.101
      - 1,863
      -
+     - 369,889
+   * - :doc:`route_a` (detailed route, two rounds)
+     - 3ccfd8b
+     - detailed route, not ended
      -
+     -
+     -
+     -
+     - 51,442
+     - 369,889
    * - :doc:`clock_tree_trial`
      - 7fbdb7c
      - trial tree

@@ -77,5 +77,25 @@ after each:
   with room. The stage is capped at six rounds, so that it ends with its
   markers listed.
 
+Detailed route
+--------------
+
+``make route`` on this global route, twelve threads, capped at six rounds.
+The router's marker count after each round::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 100% with 57671 violations.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 100% with 51442 violations.
+
+Each round takes eight to ten minutes, and the count falls by about a tenth
+a round, as in the trial. At that rate the route does not converge in the
+default 64 rounds either. The congestion that the global route reports as
+1,863 single tracks is in fact far larger at the detailed level, where pin
+access and the met1 rails take their share, so the arrangement still has to
+give the strips more room (or the netlist fewer cells) before a clean route
+is possible. The stage had not ended when this record was written, so there
+is no ``8_route.odb`` yet.
+
 Not run to an end in this session: the detailed route of the committed flow,
 the ECO stages, fill, the GDS and the whole sign-off run.
