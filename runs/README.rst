@@ -116,14 +116,14 @@ otherwise; area is the standard-cell area without fill.
      - 1,863
      -
      - 369,889
-   * - :doc:`route_a` (detailed route, two rounds)
+   * - :doc:`route_a` (detailed route, three rounds)
      - 3ccfd8b
      - detailed route, not ended
      -
      -
      -
      -
-     - 51,442
+     - 46,888
      - 369,889
    * - :doc:`clock_tree_trial`
      - 7fbdb7c

@@ -87,6 +87,8 @@ The router's marker count after each round::
         Completing 100% with 57671 violations.
     [INFO DRT-0195] Start 1st optimization iteration.
         Completing 100% with 51442 violations.
+    [INFO DRT-0195] Start 2nd optimization iteration.
+        Completing 100% with 46888 violations.
 
 Each round takes eight to ten minutes, and the count falls by about a tenth
 a round, as in the trial. At that rate the route does not converge in the
