@@ -91,8 +91,9 @@ The router's marker count after each round::
         Completing 100% with 46888 violations.
 
 Each round takes eight to ten minutes, and the count falls by about a tenth
-a round, as in the trial. At that rate the route does not converge in the
-default 64 rounds either. The congestion that the global route reports as
+a round, as in the trial. If that rate held, a few hundred markers would
+take some 50 rounds, about seven hours, and the last markers of a crowded
+route usually fall more slowly than that. The congestion that the global route reports as
 1,863 single tracks is in fact far larger at the detailed level, where pin
 access and the met1 rails take their share, so the arrangement still has to
 give the strips more room (or the netlist fewer cells) before a clean route
