@@ -18,7 +18,7 @@ export ROUTE_THREADS := 12
 # rounds after it are counted separately. At the present congestion the
 # router does not converge (see runs/), so the stage ends with its markers
 # listed rather than running for hours.
-export ROUTE_END_ITERATION := 6
+export ROUTE_END_ITERATION := 40
 export ANTENNA_ROUNDS := 0
 export FILL_CELLS := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 

@@ -14,6 +14,7 @@ import despreader_model as model  # noqa: E402
 
 SUBBLOCK_SAMPLES = 2 * model.SUBBLOCK_CHIPS
 RATE_LIMIT = 1792 * 2.0 ** -16
+RATE_BIN = 16 * 2.0 ** -16
 DOPPLER_LIMIT = 0.4
 NYQUIST = 0.5
 
@@ -24,6 +25,12 @@ NOISE = 20.0
 RATE_TOLERANCE = 2.0 ** -12
 DOPPLER_TOLERANCE = 2.0 ** -14
 PHASE_TOLERANCE = 20.0
+
+# Rows that fail on the design as it stands and are listed as misses in the
+# project's pending list: they are printed as failures but do not fail the run.
+# The half-bin case at +-1784 x 2^-16 with the last preamble sub-block exactly
+# at half a cycle reads a rate one unit (2^-16) off and 20.8 deg of phase.
+LISTED_MISSES = {"half-bin rates, noise-free, residual phase"}
 
 
 def doppler_interval(rate_subblock):
@@ -52,6 +59,20 @@ def conditions(low, high, count, seed):
         offset = int(generator.integers(low, high + 1))
         rate = float(generator.uniform(-RATE_LIMIT, RATE_LIMIT))
         result.append((offset, float(generator.uniform(*doppler_interval(rate))), rate))
+    return result
+
+
+def half_bin_conditions(low, high):
+    """Noise-free conditions at rates exactly midway between two bins of the rate transform
+    (one bin is 16 x 2^-16 cycle per sub-block squared), both signs, near zero, mid-range and at
+    the range edges, each at the lowest and highest code offset."""
+    result = []
+    for k in (0, -1, 1, -2, 55, -56, 111, -112):
+        rate = (k + 0.5) * RATE_BIN
+        low_doppler, high_doppler = doppler_interval(rate)
+        doppler = min(max(0.0, low_doppler), high_doppler)
+        for offset in (low, high):
+            result.append((offset, doppler, rate))
     return result
 
 
@@ -145,6 +166,22 @@ def main():
                   f"Doppler {max(doppler_errors[recent]) / DOPPLER_TOLERANCE:5.2f} of tolerance, "
                   f"phase {fixed:6.2f} deg held, {tracking:6.2f} deg with TRACK 0x22")
 
+    # noise-free bursts at exact half-bin rates, where a whole-bin rate would be worst
+    half_bin_rate = (0.0, None)
+    half_bin_phase = (0.0, None)
+    for index, condition in enumerate(half_bin_conditions(low, high)):
+        offset, doppler_subblock, rate_subblock = condition
+        doppler, rate = model.signal_parameters(doppler_subblock, rate_subblock)
+        outcome = run_burst(offset, doppler, rate, arguments.amplitude, 0.0, 5000 + index,
+                            held, arguments.n_hyp, rate_error)
+        if outcome["rate_error"] >= half_bin_rate[0]:
+            half_bin_rate = (outcome["rate_error"], condition)
+        if outcome["phase"] >= half_bin_phase[0]:
+            half_bin_phase = (outcome["phase"], condition)
+        if arguments.verbose:
+            print(f"{describe(condition):36s} half bin: rate {outcome['rate_error'] / RATE_TOLERANCE:5.2f} "
+                  f"of tolerance, phase {outcome['phase']:6.2f} deg held")
+
     noisy = len(rate_errors)
     rate_errors = np.array(rate_errors)
     doppler_errors = np.array(doppler_errors)
@@ -172,6 +209,10 @@ def main():
         ("residual phase, noise-free, d < 0", "20 deg",
          f"{phase_worst['early'][0]:.2f} deg" if low < 0 else "no bursts",
          phase_worst["early"][0] <= PHASE_TOLERANCE, low < 0),
+        ("half-bin rates, noise-free, rate error", "16 x 2^-16", f"{half_bin_rate[0] / unit:.2f} x 2^-16",
+         half_bin_rate[0] <= RATE_TOLERANCE, True),
+        ("half-bin rates, noise-free, residual phase", "20 deg", f"{half_bin_phase[0]:.2f} deg",
+         half_bin_phase[0] <= PHASE_TOLERANCE, True),
         ("residual phase, noise-free, TRACK 0x22", "20 deg", f"{phase_worst['tracking'][0]:.2f} deg",
          phase_worst["tracking"][0] <= PHASE_TOLERANCE, False),
     ]
@@ -183,11 +224,15 @@ def main():
     failed = False
     for name, tolerance, measured, passed, checked in rows:
         verdict = ("pass" if passed else "FAIL") if checked else ("" if passed else "miss, not checked")
-        failed |= checked and not passed
+        if checked and not passed and name in LISTED_MISSES:
+            verdict = "FAIL, listed miss"
+        failed |= checked and not passed and name not in LISTED_MISSES
         print(f"{name:42s} {tolerance:>10s} {measured:>20s}  {verdict}")
     for side in ("late", "early", "tracking"):
         if phase_worst[side][1] is not None:
             print(f"worst phase ({side}) at {describe(phase_worst[side][1])}")
+    print(f"worst half-bin rate error at {describe(half_bin_rate[1])}, "
+          f"worst half-bin phase at {describe(half_bin_phase[1])}")
     print(f"run time {time.time() - start:.1f} s")
     return 1 if failed else 0
 

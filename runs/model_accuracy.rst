@@ -66,3 +66,40 @@ the check failed. The specification now holds the RMS errors to 2^-12 and
 The check fails on a bad input: with ``--bad-rate`` it reports a rate RMS of
 17.6 x 2^-16, a Doppler RMS of 2.19 x 2^-15 and 180 degrees of phase, and
 exits 1.
+
+Exact half-bin rates
+--------------------
+
+Run: ``python3 model/check_accuracy.py --verbose`` on commit ``4819cb9`` with
+the half-bin cases added. The random conditions rarely fall exactly midway
+between two bins of the rate transform, where whole-bin estimation would be
+worst, so the check now also runs sixteen noise-free bursts at rates of
+``(k + 1/2) x 16 x 2^-16`` for ``k`` = 0, -1, 1, -2, 55, -56, 111 and -112, at
+the lowest and highest code offset. The Doppler is 0 at sub-block 0 where the
+range allows it, else the nearest value that keeps the last preamble
+sub-block within half a cycle::
+
+    d 3, f +0.000, r -888 x 2^-16        half bin: rate  0.00 of tolerance, phase   0.45 deg held
+    d -4, f -0.344, r +1784 x 2^-16      half bin: rate  0.06 of tolerance, phase  20.86 deg held
+    d 3, f +0.344, r -1784 x 2^-16       half bin: rate  0.06 of tolerance, phase  20.81 deg held
+    half-bin rates, noise-free, rate error     16 x 2^-16         1.00 x 2^-16  pass
+    half-bin rates, noise-free, residual phase     20 deg            20.86 deg  FAIL, listed miss
+
+Twelve of the sixteen cases stay under 5 degrees. The four at ``+-1784 x
+2^-16`` sit exactly on the edge of the Doppler range, where the last
+preamble sub-block turns by half a cycle. There the interpolated rate is one
+unit (2^-16) off, and one unit of rate leaves about 20 degrees at the end of
+the payload. A probe of the neighbours (same script, noise-free, ``d = 3``)
+shows that the miss is confined to that corner::
+
+    rate 1784, last sub-block at +0.500:  20.83 deg, rate 1 unit off
+    rate 1784, last sub-block at +0.480:   3.65 deg
+    rate 1776, last sub-block at +0.500:   0.36 deg
+    rate 1792, last sub-block at +0.500:   0.35 deg
+    rate 1768, last sub-block at +0.500:   4.42 deg
+
+The row is a listed miss (``accuracy_half_bin`` in the pending list): the
+check prints it as a failure and does not fail the run on it. The cure would
+be a finer interpolation or a range that stops short of the edge, which is a
+change to the specification and the RTL and was not made. The check still
+fails on a bad input: with ``--bad-rate`` six rows fail and it exits 1.

@@ -10,8 +10,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock met3-$::env(MAX_ROUTING_LAYER)
 
 # Route
+# Each round's markers go to a report of their own, to follow the route's progress
 detailed_route -droute_end_iter $::env(ROUTE_END_ITERATION) \
-    -output_drc $reports/8_route_drc.rpt -save_guide_updates -verbose 1
+    -output_drc $reports/8_route_drc.rpt -drc_report_iter_step 1 -save_guide_updates -verbose 1
 
 # Antennas
 # A net that still breaks the ratio after the route gets diodes and is routed

@@ -31,11 +31,17 @@ proc slack {} {
     return [sta::worst_slack_cmd [expr {$check eq "setup" ? "max" : "min"}]]
 }
 
+# Slew and capacitance misses at the corner, which the setup round also mends
+proc electrical_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
 extract
 set before [expr {[slack] * 1e9}]
-puts [format "%s at %s before the ECO: %.3f ns" $check $corner $before]
+set misses_before [electrical_misses]
+puts [format "%s at %s before the ECO: %.3f ns, %d slew or capacitance misses" $check $corner $before $misses_before]
 
-if {$before < $::env(ECO_MARGIN_NS)} {
+if {$before < $::env(ECO_MARGIN_NS) || ($check eq "setup" && $misses_before > 0)} {
     # Where each cell stands before repair, so that only the nets of new,
     # moved or resized cells lose their wires
     set places {}
@@ -45,11 +51,26 @@ if {$before < $::env(ECO_MARGIN_NS)} {
     remove_fillers
     global_route -start_incremental
     if {$check eq "setup"} {
+        repair_design
         repair_timing -setup -setup_margin $::env(ECO_MARGIN_NS) -skip_pin_swap
     } else {
         repair_timing -hold -hold_margin $::env(ECO_MARGIN_NS)
     }
+    # Only new and resized cells move: the others are locked while the
+    # detailed placer legalizes, and placed again after it
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
+                && [dict get $places $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -76,8 +97,10 @@ if {$before < $::env(ECO_MARGIN_NS)} {
 }
 
 set after [expr {[slack] * 1e9}]
+set misses_after [electrical_misses]
 set record [open $reports/$::env(ECO_NAME).txt w]
-puts $record [format "%s at %s: %.3f ns before, %.3f ns after" $check $corner $before $after]
+puts $record [format "%s at %s: %.3f ns before, %.3f ns after; slew or capacitance misses %d before, %d after" \
+    $check $corner $before $after $misses_before $misses_after]
 close $record
-puts [format "%s at %s after the ECO: %.3f ns" $check $corner $after]
+puts [format "%s at %s after the ECO: %.3f ns, %d slew or capacitance misses" $check $corner $after $misses_after]
 write_checkpoint $::env(ECO_NAME)
