@@ -46,34 +46,51 @@ export RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 export RCX_RULES_$(SLOW_CORNER) := max
 export RCX_RULES_$(FAST_CORNER) := min
 
-$(STAMPS)/eco_setup: $(BUILD_DIR)/8_route.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/eco.tcl \
+$(STAMPS)/eco_setup: $(BUILD_DIR)/8_route.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/eco.tcl \
 		flow/constraints/func.sdc FORCE
-	$(call stamp,ECO_MARGIN_NS SLOW_CORNER ROUTE_THREADS FILL_CELLS TIE_CELL)
+	$(call stamp,ECO_MARGIN_NS SLOW_CORNER ROUTE_THREADS ROUTE_END_ITERATION FILL_CELLS TIE_CELL)
 
 $(BUILD_DIR)/8_1_eco_setup.odb: export ECO_INPUT := 8_route
 $(BUILD_DIR)/8_1_eco_setup.odb: export ECO_CORNER := $(SLOW_CORNER)
 $(BUILD_DIR)/8_1_eco_setup.odb: export ECO_CHECK := setup
+$(BUILD_DIR)/8_1_eco_setup.odb: export ECO_MODE := func
 $(BUILD_DIR)/8_1_eco_setup.odb: export ECO_NAME := 8_1_eco_setup
 $(BUILD_DIR)/8_1_eco_setup.odb: $(STAMPS)/eco_setup
 	$(call stage,eco,8_1_eco_setup)
 
-$(STAMPS)/eco_hold: $(BUILD_DIR)/8_1_eco_setup.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/eco.tcl \
+$(STAMPS)/eco_hold: $(BUILD_DIR)/8_1_eco_setup.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/eco.tcl \
 		flow/constraints/func.sdc FORCE
-	$(call stamp,ECO_MARGIN_NS FAST_CORNER ROUTE_THREADS FILL_CELLS TIE_CELL)
+	$(call stamp,ECO_MARGIN_NS FAST_CORNER ROUTE_THREADS ROUTE_END_ITERATION FILL_CELLS TIE_CELL)
 
 $(BUILD_DIR)/8_2_eco_hold.odb: export ECO_INPUT := 8_1_eco_setup
 $(BUILD_DIR)/8_2_eco_hold.odb: export ECO_CORNER := $(FAST_CORNER)
 $(BUILD_DIR)/8_2_eco_hold.odb: export ECO_CHECK := hold
+$(BUILD_DIR)/8_2_eco_hold.odb: export ECO_MODE := func
 $(BUILD_DIR)/8_2_eco_hold.odb: export ECO_NAME := 8_2_eco_hold
 $(BUILD_DIR)/8_2_eco_hold.odb: $(STAMPS)/eco_hold
 	$(call stage,eco,8_2_eco_hold)
 
+# Hold in shift mode, where the inputs count from the mean clock arrival and
+# a register with a late clock misses hold from a port. The slow corner has
+# the largest spread of arrivals, so it is repaired there.
+$(STAMPS)/eco_shift: $(BUILD_DIR)/8_2_eco_hold.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/eco.tcl \
+		flow/constraints/shift.sdc FORCE
+	$(call stamp,ECO_MARGIN_NS SLOW_CORNER ROUTE_THREADS ROUTE_END_ITERATION FILL_CELLS TIE_CELL)
+
+$(BUILD_DIR)/8_3_eco_shift.odb: export ECO_INPUT := 8_2_eco_hold
+$(BUILD_DIR)/8_3_eco_shift.odb: export ECO_CORNER := $(SLOW_CORNER)
+$(BUILD_DIR)/8_3_eco_shift.odb: export ECO_CHECK := hold
+$(BUILD_DIR)/8_3_eco_shift.odb: export ECO_MODE := shift
+$(BUILD_DIR)/8_3_eco_shift.odb: export ECO_NAME := 8_3_eco_shift
+$(BUILD_DIR)/8_3_eco_shift.odb: $(STAMPS)/eco_shift
+	$(call stage,eco,8_3_eco_shift)
+
 # 9 Final database, netlist and GDS
-export FINAL_INPUT := 8_2_eco_hold
+export FINAL_INPUT := 8_3_eco_shift
 export LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 export KIT
 
-$(STAMPS)/final: $(BUILD_DIR)/$(FINAL_INPUT).odb flow/scripts/load.tcl flow/scripts/final.tcl FORCE
+$(STAMPS)/final: $(BUILD_DIR)/$(FINAL_INPUT).odb flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/final.tcl FORCE
 	$(call stamp,FINAL_INPUT)
 
 $(BUILD_DIR)/final.odb: $(STAMPS)/final
@@ -87,7 +104,7 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb flow/scripts/picture.py
 	$(PYTHON_EXE) flow/scripts/picture.py $(BUILD_DIR)/final.def $@ routed
 
 .PHONY: eco final gds
-eco: $(BUILD_DIR)/8_2_eco_hold.odb
+eco: $(BUILD_DIR)/8_3_eco_shift.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 

@@ -81,12 +81,12 @@ output_ns = [0.0, 5.3]
 # Scan ports, and every other port in shift mode
 [[timing.port]]
 name = ["scan_in*", "scan_en", "test_mode"]
-modes = ["shift"]
+modes = ["func", "shift"]
 input_ns = [0.0, 10.0]
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["shift"]
+modes = ["func", "shift"]
 output_ns = [0.0, 10.0]
 
 [[timing.port]]

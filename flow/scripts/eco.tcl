@@ -2,16 +2,19 @@
 # corner, then hold at the fast corner
 
 source flow/scripts/load.tcl
+source flow/scripts/net_names.tcl
 read_checkpoint $::env(ECO_INPUT)
 set corner $::env(ECO_CORNER)
 set check $::env(ECO_CHECK)
 read_views $corner
 set block [ord::get_db_block]
 set reports $build/reports
+rename_clashing_nets
 set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock met3-$::env(MAX_ROUTING_LAYER)
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+set_wire_estimates
 
 # Extracted parasitics, with the rules that sign-off takes for the corner.
 # The SDC is read again once they are in, since its port budgets follow the
@@ -21,8 +24,11 @@ proc extract {} {
     global corner
     set rules $::env(RCX_RULES_DIR)/rules.openrcx.sky130A.$::env(RCX_RULES_$corner).calibre
     extract_parasitics -ext_model_file $rules
+    set spef $::env(BUILD_DIR)/reports/$::env(ECO_NAME)_$corner.spef
+    write_spef $spef
+    read_spef $spef
     set ::clock_tree_built 1
-    read_sdc flow/constraints/func.sdc
+    read_sdc flow/constraints/$::env(ECO_MODE).sdc
     set_propagated_clock [all_clocks]
 }
 
@@ -39,6 +45,7 @@ proc electrical_misses {} {
 extract
 set before [expr {[slack] * 1e9}]
 set misses_before [electrical_misses]
+puts "mode $::env(ECO_MODE)"
 puts [format "%s at %s before the ECO: %.3f ns, %d slew or capacitance misses" $check $corner $before $misses_before]
 
 if {$before < $::env(ECO_MARGIN_NS) || ($check eq "setup" && $misses_before > 0)} {
@@ -87,8 +94,8 @@ if {$before < $::env(ECO_MARGIN_NS) || ($check eq "setup" && $misses_before > 0)
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     puts "ECO nets to route again: [dict size $changed]"
-    global_route -end_incremental
-    detailed_route \
+    global_route -end_incremental -allow_congestion
+    detailed_route -droute_end_iter $::env(ROUTE_END_ITERATION) \
         -output_drc $reports/$::env(ECO_NAME)_drc.rpt -verbose 1
     filler_placement $::env(FILL_CELLS)
     global_connect
@@ -99,8 +106,8 @@ if {$before < $::env(ECO_MARGIN_NS) || ($check eq "setup" && $misses_before > 0)
 set after [expr {[slack] * 1e9}]
 set misses_after [electrical_misses]
 set record [open $reports/$::env(ECO_NAME).txt w]
-puts $record [format "%s at %s: %.3f ns before, %.3f ns after; slew or capacitance misses %d before, %d after" \
-    $check $corner $before $after $misses_before $misses_after]
+puts $record [format "%s mode, %s at %s: %.3f ns before, %.3f ns after; slew or capacitance misses %d before, %d after" \
+    $::env(ECO_MODE) $check $corner $before $after $misses_before $misses_after]
 close $record
 puts [format "%s at %s after the ECO: %.3f ns, %d slew or capacitance misses" $check $corner $after $misses_after]
 write_checkpoint $::env(ECO_NAME)

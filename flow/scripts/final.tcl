@@ -1,6 +1,7 @@
 # Final database, DEF and netlist for sign-off and hand-off
 
 source flow/scripts/load.tcl
+source flow/scripts/net_names.tcl
 read_checkpoint $::env(FINAL_INPUT)
 set block [ord::get_db_block]
 global_connect
@@ -17,6 +18,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+rename_clashing_nets
 
 write_checkpoint final
 write_def $build/final.def
