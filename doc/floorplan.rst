@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The block is an east-west rectangle, 2,217.66 x 1,491.52 um in revision A.
+The block is an east-west rectangle, 2,305.98 x 1,548.64 um in revision A.
 Nine SRAM macros cover three quarters of the core, and signals may use only
 met1 to met4, which the macros obstruct completely. So the floorplan is
 mostly the arrangement of the macros, and every net must find its way
@@ -17,7 +17,11 @@ Outline
 
 Starting utilization is the standard-cell area of the scan netlist at the
 floorplan, before taps, tree and repair, over the core area that the macros
-leave free. At 40%:
+leave free. The specification asks for about 40%, but at 40% the block does
+not route on met1 to met4: the global route overflowed by 1,863 and the
+detailed route stalled near 12,000 markers (run record of the route). At 30%
+the global route of the same flow leaves an overflow of 95, so the outline
+is drawn at 30%, which misses the specification's figure:
 
 .. list-table::
    :header-rows: 1
@@ -28,19 +32,18 @@ leave free. At 40%:
      - 315,347 um2
    * - macro area (seven 683.1 x 416.54, two 479.78 x 397.5)
      - 2,373,194 um2
-   * - core area, macros + 2.5 x cells
-     - 3,161,562 um2
+   * - core area, macros + cells / 0.30
+     - 3,421,388 um2
    * - core at 1.5:1
-     - 2,178.1 x 1,452.5 um
+     - 2,266.42 x 1,509.60 um
    * - die, with a margin of about 20 um
-     - 2,217.66 x 1,491.52 um
+     - 2,305.98 x 1,548.64 um
    * - starting utilization, revision A
-     - 39.9%
+     - 30.0% (specification: about 40%)
 
 Three 512x32 macros side by side take 2,049.3 um, so a row spans the core
-with two gaps of about 62 um, a little above the kit's 60 um. There is no
-west channel beside the rows, unlike the plan's first arrangement, which
-assumed a core about 150 um wider.
+with two gaps of 55 to 62 um and a west channel of 97 um beside the rows,
+where the reset, enable and scan pins enter.
 
 Macros
 ------
@@ -60,34 +63,35 @@ pins lie on its south edge and its address and clock pins on its west edge.
    * - ``B0``, ``B1``, ``B2``
      - burst buffer, south row, pins facing north
      - MX
-     - (19.78, 19.04), (765.10, 19.04), (1510.30, 19.04)
+     - (116.50, 19.04), (861.70, 19.04), (1600.00, 19.04)
    * - ``K``, ``B3``, ``B4``
      - bank memory and burst buffer, north row, pins facing south
      - R0
-     - (19.78, 1054.98), (765.10, 1054.98), (1510.30, 1054.98)
+     - (116.50, 1110.10), (861.70, 1110.10), (1600.00, 1110.10)
    * - ``F1``
      - FFT memory, west end of the band, pins facing south, address pins
        facing east
      - MY
-     - (24.72, 558.10)
+     - (24.72, 585.70)
    * - ``F0``
      - FFT memory, pins facing north, address pins facing west
      - MX
-     - (965.00, 534.80)
+     - (1054.90, 562.40)
    * - ``B5``
      - burst buffer, east end of the band, pins facing south
      - R0
-     - (1510.30, 537.40)
+     - (1600.00, 565.00)
 
-The rows of three span the core with gaps of about 62 um. The middle band
-holds the two FFT memories with the free part of the band between them, 460
-um wide and as tall as the band, so the estimator's butterfly sits beside
+The rows of three stand at the core's east edge, with gaps of 62 and 55 um
+and a 97 um channel at the west end. The middle band holds the two FFT
+memories with the free part of the band between them, 550 um wide and as
+tall as the band, so the estimator's butterfly sits beside
 both memories' address pins and between their data pins, which face
 different strips. ``B5`` stands at the east end, and a 65 um channel
 without rows separates it from ``F0``. The buffer's read data and write bus
 cross the band there, about 150 nets between the strips, and with cells in
 the channel the crossing overflowed. The strips above and below the band
-are about 101 um tall.
+are 127 to 150 um tall.
 
 Each macro is moved by less than 6.9 um so that its data and address edges
 cut about 0.8 um into the global router's cells that hold their pins, as the
@@ -119,35 +123,39 @@ is 0.62. Starting density by region after global placement:
      - Area (um2)
      - Start
    * - band between ``F1`` and ``F0``
-     - 191,817
-     - 55.9%
+     - 229,264
+     - 54.3%
    * - south strip, east of ``F1``
-     - 171,173
-     - 45.7%
+     - 229,340
+     - 39.4%
    * - north strip
-     - 219,279
-     - 41.9%
+     - 290,575
+     - 29.4%
    * - south strip under ``F1``
-     - 49,354
-     - 34.2%
+     - 62,732
+     - 16.6%
    * - band over ``F0`` and under ``F1``
      - 20,416
-     - 34.9%
+     - 22.9%
    * - south gap ``B0``-``B1``
-     - 25,917
-     - 40.2%
+     - 25,867
+     - 32.5%
    * - south gap ``B1``-``B2``
-     - 25,867
-     - 27.3%
+     - 22,993
+     - 1.9%
    * - north gap ``K``-``B3``
-     - 25,917
-     - 24.8%
-   * - north gap ``B3``-``B4``
      - 25,867
-     - 9.8%
+     - 13.2%
+   * - north gap ``B3``-``B4``
+     - 22,993
+     - 0.3%
    * - all rows
-     - 755,607
-     - 43.5%
+     - 930,047
+     - 35.3%
+
+The placer packs the logic toward the west half and leaves the east ends of
+the strips nearly empty, so the densest region is still the band between
+the FFT memories.
 
 Pins
 ----
@@ -172,14 +180,15 @@ Pins
        edges, so that the register file sits in one place
    * - west
      - resets, ``clk_lite_en``, scan ports
-     - 30 um above the south row
+     - 30 um above the clock, in the west channel beside the south row
    * - west, near the south-west corner
      - ``clk``
      - at y = 39 um, where the chip's clock spine ends
 
 Signal pins are on met2 (north and south) and met3 (east and west). The east
-and west rows stand at a fixed height over the south row, which is placed
-alike in both revisions, so they keep their coordinates. No pin of any kind
+row stands at a fixed height over the south row and the west row at a fixed
+height over the clock, both placed alike in both revisions, so they keep
+their coordinates. No pin of any kind
 lies in the top 5% of revision A's outline except the north interface, which
 moves with the edge.
 
@@ -188,22 +197,20 @@ Power grid
 
 met1 follows the rows, met4 straps run north-south at a 55.2 um pitch, and
 met5 straps run east-west at a 54.4 um pitch from y = 46.24 um, the last at
-1,379.84 um, below revision B's edge. The rows in revision A's top strip are
+1,433.44 um, below revision B's edge. The rows in revision A's top strip are
 fed by the met4 straps from below. The met5 straps are the block's supply
 pins. They start from the
-south edge at the same pitch and offset in both revisions, so the 50 met5
+south edge at the same pitch and offset in both revisions, so the 52 met5
 pins of the two abstracts are identical. Every macro's ``vccd1`` and
 ``vssd1`` rails are reached by via4 from the met5 straps that cross them.
 
 Revision B
 ----------
 
-Revision B removes 74.6 um (5% of the outline height) along the north edge,
-to a die of 2,217.66 x 1,416.94 um, and uses revision A's netlist. With this
-arrangement its north row moves down with the edge, and both strips shrink
-to 59 um. Its placement starts at 66% of its row area (68% in the band), and
-its global route overflowed by 18,382 and 26,700 in two trials on the
-placement, before the row fix of design review N1. Revision B therefore needs
-an arrangement or rows of its own, and stays open. Its east, south and west
-pins and its clock pin stand where revision A's do, since they are placed
-from the south row, which stands alike in both revisions.
+Revision B removes 5% of the outline height along the north edge and uses
+revision A's netlist. At the earlier 40% outline it did not fit: its
+placement started at 66% of its row area, and its global route overflowed by
+18,382 and 26,700 in two trials. At the 30% outline it has not been run
+yet. Its east, south and west pins and its clock pin stand where revision
+A's do, since they are placed from the south row and the clock, which stand
+alike in both revisions.

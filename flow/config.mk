@@ -4,7 +4,8 @@
 export DESIGN := despreader
 export REVISION ?= a
 export BUILD_DIR ?= build/$(REVISION)
-export THREADS := 4
+# Placement and the tree repeat exactly only at a fixed thread count
+export THREADS := 2
 
 # Kit
 KIT := $(PDK_ROOT)/sky130A/libs.ref
@@ -36,7 +37,10 @@ export TIE_CELL := sky130_fd_sc_hd__conb_1
 export SCAN_CHAINS := 8
 
 # Floorplan
-export CORE_UTILIZATION := 40
+# The specification's 40% starting utilization does not route on met1 to
+# met4 (runs/route_a.rst): at 40% the detailed route stalled near 12,000
+# markers, while at 30% the global route leaves an overflow of 95
+export CORE_UTILIZATION := 30
 export ASPECT_RATIO := 1.5
 export DIE_MARGIN := 20
 export NORTH_STRIP_PCT := 5

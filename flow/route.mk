@@ -15,10 +15,13 @@ export GROUTE_OVERFLOW_LIMIT := 2500
 export ANTENNA_ITERATIONS := 0
 export ROUTE_THREADS := 12
 # The detailed route stops after a set number of rounds, and antenna
-# rounds after it are counted separately. At the present congestion the
-# router does not converge (see runs/), so the stage ends with its markers
-# listed rather than running for hours.
-export ROUTE_END_ITERATION := 40
+# rounds after it are counted separately. The router does not converge here
+# (at 40% starting utilization 11,769 markers after seven rounds, at 30%
+# about 20,000 after four; see runs/), so the stage is capped and ends with
+# its markers listed. On such a route every round of an ECO's detailed route
+# sweeps all the markers, so the ECO and antenna stages route once.
+export ROUTE_END_ITERATION := 4
+export ECO_ROUTE_END_ITERATION := 1
 export ANTENNA_ROUNDS := 0
 export FILL_CELLS := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 
@@ -46,9 +49,9 @@ export RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 export RCX_RULES_$(SLOW_CORNER) := max
 export RCX_RULES_$(FAST_CORNER) := min
 
-$(STAMPS)/eco_setup: $(BUILD_DIR)/8_route.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/eco.tcl \
+$(STAMPS)/eco_setup: $(BUILD_DIR)/8_route.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl \
 		flow/constraints/func.sdc FORCE
-	$(call stamp,ECO_MARGIN_NS SLOW_CORNER ROUTE_THREADS ROUTE_END_ITERATION FILL_CELLS TIE_CELL)
+	$(call stamp,ECO_MARGIN_NS SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL)
 
 $(BUILD_DIR)/8_1_eco_setup.odb: export ECO_INPUT := 8_route
 $(BUILD_DIR)/8_1_eco_setup.odb: export ECO_CORNER := $(SLOW_CORNER)
@@ -58,9 +61,9 @@ $(BUILD_DIR)/8_1_eco_setup.odb: export ECO_NAME := 8_1_eco_setup
 $(BUILD_DIR)/8_1_eco_setup.odb: $(STAMPS)/eco_setup
 	$(call stage,eco,8_1_eco_setup)
 
-$(STAMPS)/eco_hold: $(BUILD_DIR)/8_1_eco_setup.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/eco.tcl \
+$(STAMPS)/eco_hold: $(BUILD_DIR)/8_1_eco_setup.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl \
 		flow/constraints/func.sdc FORCE
-	$(call stamp,ECO_MARGIN_NS FAST_CORNER ROUTE_THREADS ROUTE_END_ITERATION FILL_CELLS TIE_CELL)
+	$(call stamp,ECO_MARGIN_NS FAST_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL)
 
 $(BUILD_DIR)/8_2_eco_hold.odb: export ECO_INPUT := 8_1_eco_setup
 $(BUILD_DIR)/8_2_eco_hold.odb: export ECO_CORNER := $(FAST_CORNER)
@@ -73,9 +76,9 @@ $(BUILD_DIR)/8_2_eco_hold.odb: $(STAMPS)/eco_hold
 # Hold in shift mode, where the inputs count from the mean clock arrival and
 # a register with a late clock misses hold from a port. The slow corner has
 # the largest spread of arrivals, so it is repaired there.
-$(STAMPS)/eco_shift: $(BUILD_DIR)/8_2_eco_hold.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/eco.tcl \
+$(STAMPS)/eco_shift: $(BUILD_DIR)/8_2_eco_hold.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl \
 		flow/constraints/shift.sdc FORCE
-	$(call stamp,ECO_MARGIN_NS SLOW_CORNER ROUTE_THREADS ROUTE_END_ITERATION FILL_CELLS TIE_CELL)
+	$(call stamp,ECO_MARGIN_NS SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL)
 
 $(BUILD_DIR)/8_3_eco_shift.odb: export ECO_INPUT := 8_2_eco_hold
 $(BUILD_DIR)/8_3_eco_shift.odb: export ECO_CORNER := $(SLOW_CORNER)
@@ -85,8 +88,17 @@ $(BUILD_DIR)/8_3_eco_shift.odb: export ECO_NAME := 8_3_eco_shift
 $(BUILD_DIR)/8_3_eco_shift.odb: $(STAMPS)/eco_shift
 	$(call stage,eco,8_3_eco_shift)
 
+# Antennas on the routed database, after every ECO has moved its wires
+export ANTENNA_ROUNDS_ROUTED := 3
+$(STAMPS)/antenna: $(BUILD_DIR)/8_3_eco_shift.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/antenna.tcl FORCE
+	$(call stamp,ANTENNA_ROUNDS_ROUTED DIODE_CELL ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL)
+
+$(BUILD_DIR)/8_4_antenna.odb: export ANTENNA_INPUT := 8_3_eco_shift
+$(BUILD_DIR)/8_4_antenna.odb: $(STAMPS)/antenna
+	$(call stage,antenna,8_4_antenna)
+
 # 9 Final database, netlist and GDS
-export FINAL_INPUT := 8_3_eco_shift
+export FINAL_INPUT := 8_4_antenna
 export LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 export KIT
 
@@ -103,8 +115,9 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/scripts/stream_gds.py
 $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb flow/scripts/picture.py
 	$(PYTHON_EXE) flow/scripts/picture.py $(BUILD_DIR)/final.def $@ routed
 
-.PHONY: eco final gds
+.PHONY: eco antenna final gds
 eco: $(BUILD_DIR)/8_3_eco_shift.odb
+antenna: $(BUILD_DIR)/8_4_antenna.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 

@@ -80,25 +80,109 @@ after each:
 Detailed route
 --------------
 
-``make route`` on this global route, twelve threads, capped at six rounds.
-The router's marker count after each round::
+``make route`` on the same global route (overflow 1,863), twelve threads, at
+first capped at 40 rounds. The router's own count after each round
+(``DRT-0199``)::
 
-    [INFO DRT-0195] Start 0th optimization iteration.
-        Completing 100% with 57671 violations.
-    [INFO DRT-0195] Start 1st optimization iteration.
-        Completing 100% with 51442 violations.
-    [INFO DRT-0195] Start 2nd optimization iteration.
-        Completing 100% with 46888 violations.
+    round 0  63,792     round 4  16,743
+    round 1  51,442     round 5  13,357
+    round 2  46,899     round 6  11,769
+    round 3  24,822
 
-Each round takes eight to ten minutes, and the count falls by about a tenth
-a round, as in the trial. If that rate held, a few hundred markers would
-take some 50 rounds, about seven hours, and the last markers of a crowded
-route usually fall more slowly than that. The congestion that the global route reports as
-1,863 single tracks is in fact far larger at the detailed level, where pin
-access and the met1 rails take their share, so the arrangement still has to
-give the strips more room (or the netlist fewer cells) before a clean route
-is possible. The stage had not ended when this record was written, so there
-is no ``8_route.odb`` yet.
+Rounds 0 to 2 reroute every net and changed little, which is what an earlier
+record of this route took for the trend. From round 3 the router rips up only
+around markers, and the count halved, but the fall then slowed to a third,
+a fifth and an eighth a round, at 10 to 13 minutes a round. At that rate
+the route would not be clean within the session, so it was stopped during
+round 7, and the stage now ends after a fixed number of rounds
+(``ROUTE_END_ITERATION``) with its markers listed. Four fifths of the markers
+are met1 shorts and spacing. A map of a two-round route's 19,899 markers
+(``scripts/route_markers.py``, 40 um bins) shows them spread over every
+strip, the gaps and the band between ``F1`` and ``F0``, with the densest bins
+in the south strip under ``F0``, so the fault is the routing demand of the
+strips as a whole and not one hot spot::
 
-Not run to an end in this session: the detailed route of the committed flow,
-the ECO stages, fill, the GDS and the whole sign-off run.
+    19899 markers
+         8559  Short on met1
+         7559  Metal Spacing on met1
+         1150  Short on met2
+         1145  Metal Spacing on met2
+          824  Metal Spacing on met3
+
+Raising the global router's layer adjustments to move wire from met1 to
+met3 and met4 overflowed the global route instead (same placement, 50
+congestion rounds, 15 to 17 minutes each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustment, met1 to met4
+     - Overflow
+     - met1 / met2 / met3 / met4
+   * - 0.2, 0.2, 0, 0 (flow)
+     - 1,863
+     - 224 / 1,279 / 236 / 124
+   * - 0.5, 0.3, 0, 0
+     - 11,056
+     - 3,307 / 6,236 / 1,024 / 489
+   * - 0.45, 0.35, 0.1, 0
+     - 14,425
+     - 4,440 / 7,943 / 1,181 / 861
+   * - 0.6, 0.45, 0.2, 0.15
+     - 34,133
+     - 11,441 / 15,771 / 4,127 / 2,794
+
+The free area is fixed by the 40% starting utilization, and the macros block
+met1 to met4 over three quarters of the core, so every wire between units
+and macros runs in 0.79 mm2 of rows. The placed netlist has 1.83 m of
+half-perimeter wire, a third of it in 761 nets of over 500 um (macro data
+and address buses and the buffered nets between units). The cure has to
+lower that demand or give the strips more tracks, and was not found in this
+session.
+
+Outline at 30% starting utilization
+-----------------------------------
+
+Runs: ``make groute`` from synthesis with ``CORE_UTILIZATION`` at 30 and 35
+(two threads), on the flow of commit ``dc197bc``, then ``make route`` at 30%.
+Everything but the outline is the flow as committed; the macros, pins,
+regions and the clock trunk follow the outline by query. At 30% the core is
+2,266.42 x 1,509.60 um and the rows hold 930,047 um2, against 755,607 um2 at
+40%. The global route is a different picture:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Starting utilization
+     - Overflow
+     - met1 / met2 / met3 / met4 use
+     - Setup at global route
+   * - 40%
+     - 1,863
+     - 51.7 / 56.6 / 39.3 / 23.3%
+     - -0.669 ns
+   * - 35%
+     - 459
+     - 42.1 / 43.5 / 34.6 / 17.7%
+     - not taken
+   * - 30%
+     - 95
+     - 36.1 / 37.6 / 31.3 / 16.6%
+     - -1.210 ns
+
+The detailed route at 30%, however, started much like the one at 40%::
+
+    round 0  54,170     (40%: 63,792)
+    round 1  40,988     (40%: 51,442)
+    round 2  38,621     (40%: 46,899)
+    round 3  about 23,700 at 90% of the round  (40%: 24,822)
+
+So the markers are not a shortage of tracks between the macros, which the
+global route now has in plenty, but the pin access of cells packed closely:
+the placement picture shows the logic packed into the west half at the
+density target of 0.62, with the east ends of the strips nearly empty, and
+four fifths of the markers are met1 shorts of 0.14 um between neighbouring
+nets at via landings. A trial with the density target lowered to 0.45 at
+30% was started to test this; its result is in the table of runs if it
+ended. The flow keeps the 30% outline, and the detailed route is capped at
+five rounds so that the whole pass to a sign-off run completes on it.

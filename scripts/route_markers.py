@@ -31,8 +31,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report")
     parser.add_argument("--bin", type=float, default=50.0, help="map bin in um")
-    parser.add_argument("--width", type=float, default=2217.66)
-    parser.add_argument("--height", type=float, default=1491.52)
+    parser.add_argument("--width", type=float, required=True, help="die width in um")
+    parser.add_argument("--height", type=float, required=True, help="die height in um")
     arguments = parser.parse_args()
 
     markers = read_markers(arguments.report)

@@ -16,16 +16,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 set_wire_estimates
 
-# Extracted parasitics, with the rules that sign-off takes for the corner.
-# The SDC is read again once they are in, since its port budgets follow the
-# tree's arrivals.
-define_process_corner -ext_model_index 0 $corner
-proc extract {} {
+# Extracted parasitics, with the rules that sign-off takes for the corner,
+# from a session of its own. The SDC is read again once they are in, since
+# its port budgets follow the tree's arrivals.
+proc extract {checkpoint} {
     global corner
-    set rules $::env(RCX_RULES_DIR)/rules.openrcx.sky130A.$::env(RCX_RULES_$corner).calibre
-    extract_parasitics -ext_model_file $rules
-    set spef $::env(BUILD_DIR)/reports/$::env(ECO_NAME)_$corner.spef
-    write_spef $spef
+    set spef $::env(BUILD_DIR)/reports/$::env(ECO_NAME)_$checkpoint.spef
+    exec env EXTRACT_INPUT=$checkpoint EXTRACT_CORNER=$corner EXTRACT_SPEF=$spef \
+        openroad -no_init -no_splash -exit flow/scripts/extract.tcl >@ stdout 2>@ stderr
     read_spef $spef
     set ::clock_tree_built 1
     read_sdc flow/constraints/$::env(ECO_MODE).sdc
@@ -42,18 +40,32 @@ proc electrical_misses {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
-extract
+extract $::env(ECO_INPUT)
 set before [expr {[slack] * 1e9}]
 set misses_before [electrical_misses]
 puts "mode $::env(ECO_MODE)"
 puts [format "%s at %s before the ECO: %.3f ns, %d slew or capacitance misses" $check $corner $before $misses_before]
 
 if {$before < $::env(ECO_MARGIN_NS) || ($check eq "setup" && $misses_before > 0)} {
-    # Where each cell stands before repair, so that only the nets of new,
-    # moved or resized cells lose their wires
+    # Where each cell stands and what each net connects before repair, so
+    # that only the nets of new, moved or resized cells, and nets that gained
+    # or lost pins (cloning, buffering), lose their wires
     set places {}
     foreach inst [$block getInsts] {
         dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    }
+    proc net_pins {net} {
+        set pins {}
+        foreach term [$net getITerms] {
+            lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+        }
+        return [lsort $pins]
+    }
+    set connections {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set connections [$net getName] [net_pins $net]
+        }
     }
     remove_fillers
     global_route -start_incremental
@@ -89,18 +101,28 @@ if {$before < $::env(ECO_MARGIN_NS) || ($check eq "setup" && $misses_before > 0)
             }
         }
     }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $changed $name]} continue
+        if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+            dict set changed $name $net
+        }
+    }
     dict for {name net} $changed {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     puts "ECO nets to route again: [dict size $changed]"
     global_route -end_incremental -allow_congestion
-    detailed_route -droute_end_iter $::env(ROUTE_END_ITERATION) \
+    detailed_route -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
         -output_drc $reports/$::env(ECO_NAME)_drc.rpt -verbose 1
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement
-    extract
+    write_checkpoint $::env(ECO_NAME)
+    extract $::env(ECO_NAME)
+} else {
+    write_checkpoint $::env(ECO_NAME)
 }
 
 set after [expr {[slack] * 1e9}]
@@ -110,4 +132,3 @@ puts $record [format "%s mode, %s at %s: %.3f ns before, %.3f ns after; slew or 
     $::env(ECO_MODE) $check $corner $before $after $misses_before $misses_after]
 close $record
 puts [format "%s at %s after the ECO: %.3f ns, %d slew or capacitance misses" $check $corner $after $misses_after]
-write_checkpoint $::env(ECO_NAME)
