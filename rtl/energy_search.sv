@@ -47,10 +47,9 @@ module energy_search #(
     logic [1:0][25:0] square;
     logic [25:0]      square_total;
     logic [25:0]      square_sum;
-    logic [30:0]      ring [N_HYP];
+    logic [N_HYP-1:0][30:0] ring;
     logic [30:0]      head;
     logic [30:0]      updated;
-    logic [30:0]      newest;
 
     // Tags follow the data, and a clear empties the pipeline
     always_ff @(posedge clk) begin
@@ -147,8 +146,6 @@ module energy_search #(
     end
 
     // Strongest hypothesis, ties to the lowest index
-    assign newest = ring[N_HYP - 1];
-
     always_ff @(posedge clk) begin
         if (!rst_n || clear) begin
             done <= 1'b0;
@@ -159,8 +156,8 @@ module energy_search #(
 
     always_ff @(posedge clk) begin
         if (ring_valid && ring_tag.last) begin
-            if (ring_tag.hypothesis == '0 || newest > best_energy) begin
-                best_energy <= newest;
+            if (ring_tag.hypothesis == '0 || ring[N_HYP - 1] > best_energy) begin
+                best_energy <= ring[N_HYP - 1];
                 best_hypothesis <= 8'(ring_tag.hypothesis);
             end
         end
