@@ -70,8 +70,13 @@ export PIN_STRIP_HEIGHT := 30
 # Placement and routing layers
 export MIN_ROUTING_LAYER := met1
 export MAX_ROUTING_LAYER := met4
-export PLACE_DENSITY := 0.62
+# A target density a little above the cells' share of the free rows spreads
+# the logic over every strip. At 0.62 the placer packed it between F1 and F0
+# (54% of that band's rows against 35% overall), and the detailed route
+# stalled on met1 markers there (runs/route_a.rst).
+export PLACE_DENSITY := 0.40
 export PLACE_BINS := 256
+export PORT_BUFFER := sky130_fd_sc_hd__buf_4
 
 # Clock tree trial
 export TREE_MAX_LATENCY_NS := 3.5

@@ -14,14 +14,12 @@ export GROUTE_OVERFLOW_LIMIT := 2500
 # route (ANTENNA_ROUNDS) until the congestion is lower.
 export ANTENNA_ITERATIONS := 0
 export ROUTE_THREADS := 12
-# The detailed route stops after a set number of rounds, and antenna
-# rounds after it are counted separately. The router does not converge here
-# (at 40% starting utilization 11,769 markers after seven rounds, at 30%
-# about 20,000 after four; see runs/), so the stage is capped and ends with
-# its markers listed. On such a route every round of an ECO's detailed route
-# sweeps all the markers, so the ECO and antenna stages route once.
-export ROUTE_END_ITERATION := 4
-export ECO_ROUTE_END_ITERATION := 1
+# The detailed route runs to the router's own limit of rounds and stops
+# early once it is clean. At the former placement density of 0.62 it stalled
+# (10,927 markers after five rounds at 30%, 11,769 after seven at 40%; see
+# runs/route_a.rst); at 0.40 it fell to 2,106 after five rounds.
+export ROUTE_END_ITERATION := 64
+export ECO_ROUTE_END_ITERATION := 64
 export ANTENNA_ROUNDS := 0
 export FILL_CELLS := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 

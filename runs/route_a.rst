@@ -182,7 +182,70 @@ global route now has in plenty, but the pin access of cells packed closely:
 the placement picture shows the logic packed into the west half at the
 density target of 0.62, with the east ends of the strips nearly empty, and
 four fifths of the markers are met1 shorts of 0.14 um between neighbouring
-nets at via landings. A trial with the density target lowered to 0.45 at
-30% was started to test this; its result is in the table of runs if it
-ended. The flow keeps the 30% outline, and the detailed route is capped at
-five rounds so that the whole pass to a sign-off run completes on it.
+nets at via landings. The flow kept the 30% outline, and the detailed route was capped at
+five rounds so that the whole pass to a sign-off run completed on it
+(10,927 markers after round 4).
+
+Placement density 0.40
+----------------------
+
+Runs: scratch builds on the flow of commit ``3e15a6f`` with its synthesis,
+floorplan, pins and power grid, two threads for placement and the tree; only
+the settings named below differ. The marker map of the capped route put
+nearly all of its 10,927 markers in the band between F1 and F0 and the south
+strip west of x = 1,750 um, where the placer had packed the logic (54.3% of
+the band's rows, against 35.3% over all rows); the east ends of the strips
+and the channels between B1, B2, B3 and B4 held almost no cells. The
+minimum feasible density is 0.37, so a target of 0.40 leaves the placer
+little room to pack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Band F1-F0 at the start
+     - Global route
+     - Setup at global route
+     - Detailed route
+   * - 30%, density 0.62 (the flow)
+     - 54.3%
+     - overflow 95
+     - -1.210 ns
+     - 54,170 after round 0; 10,927 after round 4 (capped)
+   * - 30%, density 0.45
+     - 40.5%
+     - overflow 85
+     - +0.141 ns
+     - 44,016 after round 0 (stopped)
+   * - 30%, density 0.40
+     - 36.6%
+     - overflow 114
+     - +0.199 ns
+     - 0 after round 14
+   * - 30%, density 0.40, adjustments 0.45, 0.35, 0.1, 0.1
+     - 36.6%
+     - overflow 3,583 (stage failed)
+     - not taken
+     - not run
+   * - 40%, density 0.52
+     - not taken
+     - overflow 3,407 (stage failed)
+     - not taken
+     - not run
+
+The detailed route at density 0.40 (eight threads) ran::
+
+    round  0      1      2     3     4     5    6    7    8    9   10  11  12  13  14
+    markers 42,829 28,449 25,882 6,681 2,106 1,130 650 455 389 320 117  66  20  20   0
+
+in 34 minutes of elapsed time, with 2,402,663 um of wire and 354,107 vias.
+The setup slack at global route also improved, since the packed band had
+long nets out to the macros on its edges. The flow now places at 0.40 and
+routes to the router's own limit of 64 rounds, which stops once the route is
+clean.
+
+At 40% starting utilization, density 0.52 (the minimum feasible there is
+about 0.49) still overflows by 3,407 at global route, 2,250 of it on met2:
+the strips between the macro rows are too narrow for the vertical demand at
+that outline, so the outline stays at 30%. The higher layer adjustments
+leave met3 and met4 half empty again, as in the trials recorded above.

@@ -171,6 +171,14 @@ foreach inst [$block getInsts] {
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -bin_grid_count $::env(PLACE_BINS)
 region_density $reports/5_place_density_start.txt
 
+# Port buffers
+# Every data port gets a buffer of its own at its pin, so that the block
+# meets its neighbour through one known cell (sign-off's electrical check
+# found eight ports that met logic directly). Clock ports are left to the
+# tree, and the scan ports get theirs when the chains are stitched. Left to
+# choose, the resizer took a delay buffer (clkdlybuf4s15_1).
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
 # Tie cells
 # Synthesis shares one tie cell for each value, which would drive the SRAMs'
 # unused pins across the die, so every load gets a tie cell beside it.
