@@ -70,12 +70,17 @@ export PIN_STRIP_HEIGHT := 30
 # Placement and routing layers
 export MIN_ROUTING_LAYER := met1
 export MAX_ROUTING_LAYER := met4
-# A target density a little above the cells' share of the free rows spreads
-# the logic over every strip. At 0.62 the placer packed it between F1 and F0
-# (54% of that band's rows against 35% overall), and the detailed route
-# stalled on met1 markers there (runs/route_a.rst).
-export PLACE_DENSITY := 0.40
+# The logic spreads over every strip at a target density a little above the
+# cells' share of the free rows (0.37), and stays out of the gaps between the
+# macros of a row, which are left to the wires (PLACE_CHANNEL_BLOCKAGES). At
+# 0.62 the placer packed it between F1 and F0 (54% of that band's rows
+# against 35% overall), and the detailed route stalled on met1 markers there.
+# At 0.40 with the gaps open, the global route overflowed by 539; at 0.44
+# with the gaps blocked, by 47 (runs/route_a.rst).
+export PLACE_DENSITY := 0.44
 export PLACE_BINS := 256
+export PLACE_OVERFLOW := 0.13
+export PLACE_CHANNEL_BLOCKAGES := 1
 export PORT_BUFFER := sky130_fd_sc_hd__buf_4
 
 # Clock tree trial

@@ -4,6 +4,7 @@
 # take A's stitched netlist yet, so its tree would start from its placement.
 export CTS_INPUT ?= $(if $(filter a,$(REVISION)),5_1_scan,5_place)
 export TAP_BUFFER := sky130_fd_sc_hd__clkbuf_4
+export TREE_TRUNK_SEGMENT_UM := 800
 export TAP_MIN_SINKS := 8
 export TREE_DELAY_CELL := sky130_fd_sc_hd__clkbuf_2
 export TREE_DELAY_NS := 0.165
@@ -14,7 +15,7 @@ export HOLD_MARGIN_NS := 0.1
 $(STAMPS)/cts: $(BUILD_DIR)/$(CTS_INPUT).odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/cts.tcl \
 		flow/scripts/clock_trunk.tcl flow/constraints/func.sdc FORCE
 	$(call stamp,CTS_INPUT DONT_USE SLOW_CORNER TIE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER TREE_ROOT_BUFFER \
-		TREE_BUFFERS TAP_BUFFER TAP_MIN_SINKS TREE_DELAY_CELL TREE_DELAY_NS TREE_BALANCE_ROUNDS)
+		TREE_BUFFERS TAP_BUFFER TREE_TRUNK_SEGMENT_UM TAP_MIN_SINKS TREE_DELAY_CELL TREE_DELAY_NS TREE_BALANCE_ROUNDS)
 
 $(BUILD_DIR)/6_cts.odb: export CTS_STEP := tree
 $(BUILD_DIR)/6_cts.odb: $(STAMPS)/cts

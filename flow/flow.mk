@@ -97,7 +97,7 @@ $(BUILD_DIR)/4_pins.odb: $(STAMPS)/pins
 # 5 Placement
 $(STAMPS)/place: $(BUILD_DIR)/4_pins.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/place.tcl \
 		flow/constraints/func.sdc FORCE
-	$(call stamp,DONT_USE PLACE_DENSITY PLACE_BINS PORT_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLOW_CORNER)
+	$(call stamp,DONT_USE PLACE_DENSITY PLACE_BINS PLACE_OVERFLOW PLACE_CHANNEL_BLOCKAGES PORT_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLOW_CORNER)
 
 $(BUILD_DIR)/5_place.odb: $(STAMPS)/place
 	$(call stage,place,5_place)

@@ -15,6 +15,11 @@ proc read_parasitics {} {
     if {[info exists ::env(TREE_SPEF)] && $::env(TREE_SPEF) ne ""} {
         read_spef $::env(TREE_SPEF)
     } else {
+        # The flow's estimates (flow/scripts/load.tcl, set_wire_estimates)
+        set_layer_rc -layer met1 -resistance 8.929e-04 -capacitance 1.99e-04
+        set_layer_rc -layer met2 -resistance 8.929e-04 -capacitance 1.69e-04
+        set_layer_rc -layer met3 -resistance 1.567e-04 -capacitance 2.39e-04
+        set_layer_rc -layer met4 -resistance 1.567e-04 -capacitance 1.85e-04
         set_wire_rc -signal -layer met2
         set_wire_rc -clock -layer met3
         estimate_parasitics -placement

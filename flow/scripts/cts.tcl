@@ -91,6 +91,49 @@ set trunk [list \
     north_2 north_1 $gap_2_x $north_y 1 \
     north_3 north_1 $east_2_x $north_y 1 \
 ]
+# Repeaters
+# A branch longer than TREE_TRUNK_SEGMENT_UM gets repeaters spaced evenly
+# along its path (east or west first, then north or south), so that no trunk
+# segment is longer than the plan's 800 um. Routed, a trunk buffer that drove
+# two branches of 700 to 1,300 um each (0.34 pF) took 0.7 to 0.8 ns at the
+# slow corner. Branches from one buffer to one point share their repeaters.
+set position {}
+foreach {name feed x y feeds_taps} $trunk {
+    dict set position $name [list $x $y]
+}
+set repeated {}
+set chains {}
+foreach {name feed x y feeds_taps} $trunk {
+    if {$feed ne ""} {
+        set key [list $feed $x $y]
+        if {![dict exists $chains $key]} {
+            lassign [dict get $position $feed] x0 y0
+            set across [expr {abs($x - $x0)}]
+            set length [expr {$across + abs($y - $y0)}]
+            set count [expr {int(ceil($length / $::env(TREE_TRUNK_SEGMENT_UM))) - 1}]
+            set last $feed
+            for {set i 1} {$i <= $count} {incr i} {
+                set along [expr {$length * $i / ($count + 1.0)}]
+                if {$along <= $across} {
+                    set px [expr {$x > $x0 ? $x0 + $along : $x0 - $along}]
+                    set py $y0
+                } else {
+                    set px $x
+                    set py [expr {$y > $y0 ? $y0 + $along - $across : $y0 - $along + $across}]
+                }
+                set repeater ${name}_repeater_$i
+                lappend repeated $repeater $last $px $py 0
+                puts [format "trunk repeater %s at (%.1f, %.1f), from %s" $repeater $px $py $last]
+                set last $repeater
+            }
+            dict set chains $key $last
+        }
+        set feed [dict get $chains $key]
+    }
+    lappend repeated $name $feed $x $y $feeds_taps
+}
+set trunk $repeated
+
 set clock_port [$block findNet clk]
 set sinks [clock_sinks $clock_port]
 foreach term [$clock_port getITerms] {

@@ -127,8 +127,19 @@ if {$before < $::env(ECO_MARGIN_NS) || ($check eq "setup" && $misses_before > 0)
 
 set after [expr {[slack] * 1e9}]
 set misses_after [electrical_misses]
+
+# An ECO that leaves the worst slack lower than it found it is dropped, and
+# the stage passes its input on unchanged: on one rehearsal the setup round
+# mended 4,452 slew misses but routed a new scan-input buffer's net round a
+# macro, and the worst setup slack fell from -3.424 to -14.477 ns.
+set kept ""
+if {$after < $before - 0.001} {
+    file copy -force $::env(BUILD_DIR)/$::env(ECO_INPUT).odb $::env(BUILD_DIR)/$::env(ECO_NAME).odb
+    set kept "; the ECO lowered the worst slack and was dropped, so the stage passes $::env(ECO_INPUT) on unchanged"
+    puts "ECO dropped: $check slack $after ns after it, $before ns before"
+}
 set record [open $reports/$::env(ECO_NAME).txt w]
-puts $record [format "%s mode, %s at %s: %.3f ns before, %.3f ns after; slew or capacitance misses %d before, %d after" \
-    $::env(ECO_MODE) $check $corner $before $after $misses_before $misses_after]
+puts $record [format "%s mode, %s at %s: %.3f ns before, %.3f ns after; slew or capacitance misses %d before, %d after%s" \
+    $::env(ECO_MODE) $check $corner $before $after $misses_before $misses_after $kept]
 close $record
 puts [format "%s at %s after the ECO: %.3f ns, %d slew or capacitance misses" $check $corner $after $misses_after]

@@ -23,8 +23,20 @@ proc write_checkpoint {name} {
     write_db $::env(BUILD_DIR)/$name.odb
 }
 
-# Wire parasitics for estimates before routing, from the kit's nominal layers
+# Wire parasitics for estimates before routing
+# The technology LEF's capacitance (0.078 fF/um on met2, 0.086 on met3) is
+# less than half of what extraction with the sign-off rules finds on a routed
+# revision A at the slow corner, coupling included (runs/route_a.rst): 0.199,
+# 0.169, 0.239 and 0.185 fF/um on met1 to met4, fitted over 9,359 nets. With
+# the LEF's figures the tree was estimated at 2.77 ns and measured at 3.94 ns
+# once routed, and setup fell from +0.20 to -3.42 ns. The fitted figures
+# stand in for the estimates; resistance is the LEF's sheet resistance over
+# the minimum width. Units are kilohm and picofarad per micron.
 proc set_wire_estimates {} {
+    set_layer_rc -layer met1 -resistance 8.929e-04 -capacitance 1.99e-04
+    set_layer_rc -layer met2 -resistance 8.929e-04 -capacitance 1.69e-04
+    set_layer_rc -layer met3 -resistance 1.567e-04 -capacitance 2.39e-04
+    set_layer_rc -layer met4 -resistance 1.567e-04 -capacitance 1.85e-04
     set_wire_rc -signal -layer met2
     set_wire_rc -clock -layer met3
 }

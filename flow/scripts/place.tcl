@@ -164,11 +164,31 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Channels between the macros of a row
+# The gaps between neighbouring macros of the south and north rows are the
+# only vertical passages there. Logic placed in them takes their tracks, and
+# routes then detour round the macros (one net of 424 um between two cells
+# in the gap between B0 and B1 was routed 1,900 um long). Soft blockages
+# keep the global placer out of them; legalization and repair may still
+# use them.
+if {$::env(PLACE_CHANNEL_BLOCKAGES)} {
+    foreach {name x0 y0 x1 y1} $regions {
+        if {![string match "* gap *" $name]} continue
+        set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+            [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+        $blockage setSoft
+        puts "soft placement blockage over the $name"
+    }
+}
+
 # Global placement
 # The placer's own bin grid of 512 x 512 (bins about one row high) diverged
 # here near overflow 0.2, with the wirelength growing twentyfold, so the
-# grid is set coarser.
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -bin_grid_count $::env(PLACE_BINS)
+# grid is set coarser. Near the density target the last spreading
+# iterations at 0.40 lengthened the wires by a quarter (overflow 0.13 to
+# 0.10: 1.80 to 2.26 m of HPWL), so the placer stops at PLACE_OVERFLOW.
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -bin_grid_count $::env(PLACE_BINS) \
+    -overflow $::env(PLACE_OVERFLOW)
 region_density $reports/5_place_density_start.txt
 
 # Port buffers
