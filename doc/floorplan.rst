@@ -19,9 +19,12 @@ Starting utilization is the standard-cell area of the scan netlist at the
 floorplan, before taps, tree and repair, over the core area that the macros
 leave free. The specification asks for about 40%, but at 40% the block does
 not route on met1 to met4: the global route overflowed by 1,863 and the
-detailed route stalled near 12,000 markers (run record of the route). At 30%
-the global route of the same flow leaves an overflow of 95, so the outline
-is drawn at 30%, which misses the specification's figure:
+detailed route stalled near 12,000 markers (run record of the route). A
+later trial at 40% with the placement spread (density 0.52, the minimum
+feasible there being about 0.49) still overflowed by 3,407, 2,250 of it on
+met2 in the strips between the macro rows. At 30% the global route leaves an
+overflow of 47 to 164 and the detailed route ends clean, so the outline is
+drawn at 30%, which misses the specification's figure:
 
 .. list-table::
    :header-rows: 1
@@ -110,11 +113,14 @@ Regions
 
 The logic regions follow the macros, and the placer finds them from the
 netlist's connections. The band between the FFT memories holds the
-estimator, the north strip beside ``K`` the bank, the south strip the
-re-despreader and the buffer's registers, and the gap between ``B0`` and
-``B1`` the register file beside its pins. The other gaps hold the address
-and read registers of the macros beside them. The placement density target
-is 0.62. Starting density by region after global placement:
+estimator, the north strip beside ``K`` the bank, and the south strip the
+re-despreader and the buffer's registers. The gaps between the macros of the
+south and north rows carry wires only: soft placement blockages keep the
+global placer out of them, and only legalization and repair put a few cells
+there. The placement density target is 0.44, a little above the cells'
+share of the free rows (0.37 at the placer's count), and the placer stops
+at an overflow of 0.13. Starting density by region after global placement
+(``build/a/reports/5_place_density_start.txt``, commit ``0089ab5``):
 
 .. list-table::
    :header-rows: 1
@@ -124,38 +130,42 @@ is 0.62. Starting density by region after global placement:
      - Start
    * - band between ``F1`` and ``F0``
      - 229,264
-     - 54.3%
+     - 42.5%
    * - south strip, east of ``F1``
      - 229,340
-     - 39.4%
+     - 38.5%
    * - north strip
      - 290,575
-     - 29.4%
+     - 37.9%
    * - south strip under ``F1``
      - 62,732
-     - 16.6%
-   * - band over ``F0`` and under ``F1``
-     - 20,416
-     - 22.9%
+     - 42.5%
+   * - band under ``F1``
+     - 10,034
+     - 37.7%
+   * - band over ``F0``
+     - 10,382
+     - 28.9%
    * - south gap ``B0``-``B1``
      - 25,867
-     - 32.5%
+     - 0.7%
    * - south gap ``B1``-``B2``
      - 22,993
-     - 1.9%
+     - 0.0%
    * - north gap ``K``-``B3``
      - 25,867
-     - 13.2%
+     - 1.2%
    * - north gap ``B3``-``B4``
      - 22,993
-     - 0.3%
+     - 0.0%
    * - all rows
      - 930,047
-     - 35.3%
+     - 38.1%
 
-The placer packs the logic toward the west half and leaves the east ends of
-the strips nearly empty, so the densest region is still the band between
-the FFT memories.
+At the earlier target of 0.62 the placer packed the logic between the FFT
+memories (54.3% of the band) and left the east ends of the strips nearly
+empty, and the detailed route stalled there. The trials are in the route
+record of revision A.
 
 Pins
 ----

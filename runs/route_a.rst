@@ -249,3 +249,85 @@ about 0.49) still overflows by 3,407 at global route, 2,250 of it on met2:
 the strips between the macro rows are too narrow for the vertical demand at
 that outline, so the outline stays at 30%. The higher layer adjustments
 leave met3 and met4 half empty again, as in the trials recorded above.
+
+Rehearsal on the clean route, and what it showed
+------------------------------------------------
+
+Runs: the ECO and antenna stages (``make antenna``) on the clean route of the
+density-0.40 trial above, flow of commit ``3e15a6f`` with
+``ECO_ROUTE_END_ITERATION`` at 64. Every stage ended with no router marker,
+and the antenna stage left no net over the ratio (593 before it, 5 after its
+first round, 0 after its second). The stage records::
+
+    func mode, setup at ss_100C_1v60: -3.424 ns before, -14.477 ns after; slew or capacitance misses 6293 before, 1841 after
+    func mode, hold at ff_n40C_1v95: -0.020 ns before, 0.075 ns after; slew or capacitance misses 178 before, 178 after
+    shift mode, hold at ss_100C_1v60: -1.135 ns before, 0.055 ns after; slew or capacitance misses 1841 before, 1841 after
+
+Three findings came from reading the paths of this route at the slow corner
+with its extracted parasitics:
+
+* Estimates against extraction. The global route had put setup at +0.199 ns
+  and the tree at 2.771 ns of insertion and 0.253 ns of skew (clock pin
+  slew 0.132 ns). Extracted, the clean route gave -3.424 ns, 6,293 slew and
+  capacitance misses, and a tree of 3.943 ns, 1.501 ns of skew and 0.480 ns
+  of clock pin slew (``scripts/clock_tree_report.tcl``). A fit of the
+  extracted capacitance of 9,359 nets against their routed length on each
+  layer (``signoff``'s rules, max corner, coupling included) gave 0.199,
+  0.169, 0.239 and 0.185 fF/um on met1 to met4, where the technology LEF's
+  figures are 0.078 to 0.086 fF/um. Every estimate in the flow (placement,
+  tree, repair, global route) was thus short by a factor of two to three on
+  wire capacitance. The flow now sets the fitted figures
+  (``set_wire_estimates`` in ``flow/scripts/load.tcl``).
+* Nets through the gaps between macros. One of the worst paths runs through
+  ``control._4170_`` (nand2_1) in the gap between B0 and B1, driving
+  0.457 pF and 7.3 ns of slew into a cell 424 um south of it in the same
+  gap: the route left the gap, ran 700 um east, down the gap between B1 and
+  B2 and back along the south edge. The gaps held logic at 30 to 35% of
+  their rows. Soft placement blockages now keep the global placer out of
+  the four gaps of the south and north rows.
+* The setup ECO made the worst slack worse. It mended 4,452 of the slew
+  misses, but a new buffer (``wire7102``, clkbuf_1) on the scan input of
+  chain 3 drove 0.87 pF, and the worst setup slack fell to -14.477 ns. The
+  ECO stage now keeps its input when the worst slack after it is lower than
+  before.
+
+Placement density and the blockages
+-----------------------------------
+
+Runs: ``make groute`` on the synthesis of commit ``f626d62`` (the packed
+energy ring) with port buffers, two threads. With the density target at
+0.40 the global placer ran on to overflow 0.099, and its last 60 iterations
+lengthened the wires by a quarter (HPWL 2.26 m, against 1.72 m for the
+trial above, whose placer had diverged near 0.13 and gone back to its best
+iteration). It now stops at overflow 0.13 (``PLACE_OVERFLOW``). With the LEF's
+wire capacitance still in the estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Gaps between macros
+     - Legalized HPWL
+     - Global route overflow
+     - Wire length
+     - Setup at global route
+   * - density 0.40, overflow target 0.10
+     - open
+     - 2,295,741 um
+     - 943
+     - 4,244,659 um
+     - -1.105 ns
+   * - density 0.40, overflow target 0.13
+     - open (30 to 35% of their rows)
+     - 1,795,891 um
+     - 539
+     - 3,326,145 um
+     - -0.298 ns
+   * - density 0.44, overflow target 0.13
+     - blocked (0.1 to 4.8%)
+     - 1,733,667 um
+     - 47
+     - 3,010,566 um
+     - -0.197 ns
+
+The flow takes the last row.
