@@ -34,9 +34,15 @@ it to make ``clk_lite``. The fabric's divider must therefore be synchronous to
 the same ``clk`` and must drive ``clk_lite_en`` within its 6.0 ns budget. The
 four copies must receive the same phase of ``clk_lite_en``.
 
-The insertion delay from the ``clk`` pin to every register and macro clock
-pin is held within 3.5 ns, and the skew within 0.7 ns, at every sign-off
-corner, so that the sibling despreaders can be balanced against one another.
+The specification holds the insertion delay from the ``clk`` pin to every
+register and macro clock pin within 3.5 ns, and the skew within 0.7 ns, at
+every sign-off corner, so that the sibling despreaders can be balanced
+against one another. Revision A does not meet this yet: its tree is
+estimated at 4.26 ns of insertion and 0.80 ns of skew at ss_100C_1v60
+(commit ``0089ab5``, wire estimates fitted to extraction), and the top level
+must not take the 3.5 ns figure for granted until the README says it is
+met. The figures at each corner for a routed database come from
+``scripts/clock_tree_report.tcl`` on its extracted parasitics.
 
 ``rst_n`` and ``lite_rst_n`` are asynchronous to the block and are
 synchronized inside it. Their minimum low times are in :doc:`interface`.

@@ -125,6 +125,42 @@ otherwise; area is the standard-cell area without fill.
      -
      - 46,888
      - 369,889
+   * - :doc:`route_a` (30%, density 0.62, route capped at five rounds)
+     - 3e15a6f
+     - detailed route, capped
+     - -1.210 (global route)
+     - -14.75 (global route)
+     -
+     - 95
+     - 10,927
+     -
+   * - :doc:`signoff_a` (first whole run, on the capped route)
+     - 3e15a6f
+     - sign-off
+     - -7.510
+     -
+     - +0.060
+     -
+     - 10,927 (router)
+     - 374,140
+   * - :doc:`route_a` (density 0.40, scratch build)
+     - 3e15a6f
+     - detailed route and ECO stages
+     - +0.199 (global route); -3.424 extracted
+     - 0
+     - +0.184 (global route)
+     - 114
+     - 0
+     -
+   * - :doc:`route_a` (density 0.44, gaps blocked, LEF wire capacitance)
+     - f626d62
+     - global route
+     - -0.197
+     -
+     - +0.069
+     - 47
+     -
+     -
    * - :doc:`clock_tree_trial`
      - 7fbdb7c
      - trial tree

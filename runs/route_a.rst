@@ -331,3 +331,23 @@ wire capacitance still in the estimates:
      - -0.197 ns
 
 The flow takes the last row.
+
+Clean route of revision A
+-------------------------
+
+Run: ``make route`` on the flow of commit ``0089ab5`` (fitted wire estimates,
+trunk repeaters, density 0.44 with the gaps blocked, placer stopped at
+overflow 0.13), twelve threads. After the tree the setup slack at
+ss_100C_1v60 was +0.014 ns and the hold slack +0.102 ns at ff_n40C_1v95,
+both on placement estimates. The global route overflowed by 164 (met3 95,
+met2 56), with setup at -3.003 ns (TNS -275.97 ns) on its own parasitics.
+The detailed route ran::
+
+    round   0      1      2     3     4     5     6    7    8    9   10  11  12  13  14  15  16  17  18  19  20
+    markers 47,917 32,535 30,174 9,188 3,201 1,569 1,001 603  486  295 127  82  41  29  29  11  10  10   3   3   0
+
+in 54 minutes, with 2,418,572 um of wire and 375,278 vias. Extracted with the
+sign-off rules at ss_100C_1v60, the clean route has a worst setup slack of
+-1.857 ns and 1,159 slew or capacitance misses, against -3.424 ns and 6,293
+on the trial route of density 0.40 with the LEF's estimates; the setup ECO
+stage started from there.
