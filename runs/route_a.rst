@@ -351,3 +351,13 @@ sign-off rules at ss_100C_1v60, the clean route has a worst setup slack of
 -1.857 ns and 1,159 slew or capacitance misses, against -3.424 ns and 6,293
 on the trial route of density 0.40 with the LEF's estimates; the setup ECO
 stage started from there.
+
+The setup ECO stage on this route mended 476 of the 1,159 slew and
+capacitance misses, but left the worst setup slack at -5.538 ns against
+-1.857 ns before it, so the stage dropped it and passed the routed database
+on unchanged (its record: ``build/a/reports/8_1_eco_setup.txt``). Its paths
+were not read before the database was replaced; the rehearsal above showed
+the same pattern, a new repair buffer on a long net. A trial of the tree
+with the root beside the clock pin put two trunk repeaters under B0 (the
+repeaters follow the branch east first) and raised the latest tap from
+4.16 to 4.64 ns before balancing, so it was not taken.
