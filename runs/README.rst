@@ -161,6 +161,15 @@ otherwise; area is the standard-cell area without fill.
      - 47
      -
      -
+   * - :doc:`route_a` (clean route, density 0.44, fitted estimates)
+     - 0089ab5
+     - detailed route and ECO stages; stopped in the antenna stage
+     - -1.857 (extracted)
+     -
+     - -0.127 (ff, after ECO)
+     - 164
+     - 0
+     -
    * - :doc:`clock_tree_trial`
      - 7fbdb7c
      - trial tree

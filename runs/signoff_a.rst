@@ -24,3 +24,22 @@ clock pin slew at tt (216 ps against 150 in the rehearsal), the 'rtl' check
 netlist), and the project's own scripts (``make own_checks`` exited 2, not
 read). The structure and crossings entries added to the configuration in
 this session were not yet seen to pass in this run.
+
+Second pass, on the clean route (not completed)
+-----------------------------------------------
+
+Run: ``make signoff SIGNOFF_FLAGS=--record`` on the flow of commit
+``0089ab5``, started once the detailed route had ended clean. The stages
+that ended::
+
+    func mode, setup at ss_100C_1v60: -1.857 ns before, -5.538 ns after; slew or capacitance misses 1159 before, 683 after; the ECO lowered the worst slack and was dropped, so the stage passes 8_route on unchanged
+    hold at ff_n40C_1v95 before the ECO: -0.144 ns, 44 slew or capacitance misses
+    hold at ff_n40C_1v95 after the ECO: -0.127 ns, 44 slew or capacitance misses
+    hold at ss_100C_1v60 before the ECO: -0.485 ns, 1160 slew or capacitance misses
+    hold at ss_100C_1v60 after the ECO: -0.140 ns, 1212 slew or capacitance misses
+
+The antenna stage was in the detailed route of its first round (170
+markers after ten passes) when the run was stopped, so that the work could
+land within the session. No final database, GDS or hand-off views were
+written from this route, and ``signoff run`` was not run on it; the
+figures in ``runs/signoff.csv`` are still those of the capped route above.
