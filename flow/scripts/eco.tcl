@@ -40,7 +40,15 @@ proc electrical_misses {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
+# The worst paths before and after, with loads and slews, for the stage's record
+proc report_paths {file} {
+    global check
+    report_checks -path_delay [expr {$check eq "setup" ? "max" : "min"}] -group_path_count 5 \
+        -fields {fanout cap slew} -digits 3 > $file
+}
+
 extract $::env(ECO_INPUT)
+report_paths $reports/$::env(ECO_NAME)_paths_before.txt
 set before [expr {[slack] * 1e9}]
 set misses_before [electrical_misses]
 puts "mode $::env(ECO_MODE)"
@@ -127,6 +135,7 @@ if {$before < $::env(ECO_MARGIN_NS) || ($check eq "setup" && $misses_before > 0)
 
 set after [expr {[slack] * 1e9}]
 set misses_after [electrical_misses]
+report_paths $reports/$::env(ECO_NAME)_paths_after.txt
 
 # An ECO that leaves the worst slack lower than it found it is dropped, and
 # the stage passes its input on unchanged: on one rehearsal the setup round
@@ -134,6 +143,8 @@ set misses_after [electrical_misses]
 # macro, and the worst setup slack fell from -3.424 to -14.477 ns.
 set kept ""
 if {$after < $before - 0.001} {
+    # The dropped database stays beside the stage's output for diagnosis
+    file rename -force $::env(BUILD_DIR)/$::env(ECO_NAME).odb $::env(BUILD_DIR)/$::env(ECO_NAME)_dropped.odb
     file copy -force $::env(BUILD_DIR)/$::env(ECO_INPUT).odb $::env(BUILD_DIR)/$::env(ECO_NAME).odb
     set kept "; the ECO lowered the worst slack and was dropped, so the stage passes $::env(ECO_INPUT) on unchanged"
     puts "ECO dropped: $check slack $after ns after it, $before ns before"
