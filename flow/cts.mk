@@ -8,14 +8,20 @@ export TREE_TRUNK_SEGMENT_UM := 800
 export TAP_MIN_SINKS := 8
 export TREE_DELAY_CELL := sky130_fd_sc_hd__clkbuf_2
 export TREE_DELAY_NS := 0.165
-export TREE_BALANCE_ROUNDS := 4
+export TREE_BALANCE_ROUNDS := 6
 export HOLD_MARGIN_NS := 0.1
+# Hold repair takes plain buffers. Left free, it put the largest delay cell,
+# dlygate4sd3_1, on every endpoint it mended: 0.03 ns short at the fast
+# corner, a scan input's path then took 1.85 ns more at the slow corner and
+# missed setup there by 0.19 ns.
+export HOLD_DONT_USE := sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf*
+export CTS_SETUP_MARGIN_NS := 0.3
 
 # Tree and setup repair at the slow corner
 $(STAMPS)/cts: $(BUILD_DIR)/$(CTS_INPUT).odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/cts.tcl \
 		flow/scripts/clock_trunk.tcl flow/constraints/func.sdc FORCE
 	$(call stamp,CTS_INPUT DONT_USE SLOW_CORNER TIE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER TREE_ROOT_BUFFER \
-		TREE_BUFFERS TAP_BUFFER TREE_TRUNK_SEGMENT_UM TAP_MIN_SINKS TREE_DELAY_CELL TREE_DELAY_NS TREE_BALANCE_ROUNDS)
+		TREE_BUFFERS TAP_BUFFER TREE_TRUNK_SEGMENT_UM TAP_MIN_SINKS TREE_DELAY_CELL TREE_DELAY_NS TREE_BALANCE_ROUNDS CTS_SETUP_MARGIN_NS)
 
 $(BUILD_DIR)/6_cts.odb: export CTS_STEP := tree
 $(BUILD_DIR)/6_cts.odb: $(STAMPS)/cts
@@ -24,7 +30,7 @@ $(BUILD_DIR)/6_cts.odb: $(STAMPS)/cts
 # Hold repair at the fast corner
 $(STAMPS)/cts_hold: $(BUILD_DIR)/6_cts.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/cts.tcl \
 		flow/scripts/clock_trunk.tcl flow/constraints/func.sdc FORCE
-	$(call stamp,DONT_USE FAST_CORNER TIE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN_NS)
+	$(call stamp,DONT_USE FAST_CORNER TIE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN_NS HOLD_DONT_USE)
 
 $(BUILD_DIR)/6_1_repair.odb: export CTS_STEP := hold
 $(BUILD_DIR)/6_1_repair.odb: $(STAMPS)/cts_hold

@@ -13,6 +13,11 @@ set reports $build/reports
 if {$::env(CTS_STEP) eq "hold"} {
     read_checkpoint 6_cts
     read_views $::env(FAST_CORNER)
+    # Hold buffers are plain buffers: the resizer took the largest delay
+    # cell (dlygate4sd3_1) for every endpoint, even one 30 ps short, and
+    # that cell takes 1.85 ns at the slow corner, where it broke setup on
+    # the scan inputs (flow/cts.mk, HOLD_DONT_USE)
+    set_dont_use $::env(HOLD_DONT_USE)
     set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
     set_wire_estimates
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
@@ -340,11 +345,16 @@ global_connect
 # The tree builder balances each tap's own tree, not the taps against each
 # other, so each tap gets delay cells ahead of its driver until its latest
 # sink comes within one cell's delay of the latest sink of the unbalanced
-# tree, at the slow corner. The first round takes the cell's delay from the
-# settings, a later round from what the cells added in the round before.
+# tree, at the slow corner. A chain's cells are slower than the settings'
+# figure at its ends (0.26 to 0.29 ns for the first, behind a trunk net), so
+# one estimate for every chain overshot: ten cells on the K memory's tap took
+# 1.99 ns and made it the latest sink, 0.2 ns after the target. The first
+# round therefore fills only 85% of each tap's gap, and each later round
+# takes a padded tap's own delay per cell from what its cells added so far.
 set delay_unit $::env(TREE_DELAY_NS)
-set padded {}
 set target ""
+set first_late {}
+set cells_in {}
 for {set round 1} {$round <= $::env(TREE_BALANCE_ROUNDS)} {incr round} {
     set arrivals [group_arrivals $sink_group [sink_arrivals $sink_group]]
     set latest 0.0
@@ -355,27 +365,26 @@ for {set round 1} {$round <= $::env(TREE_BALANCE_ROUNDS)} {incr round} {
         set latest [expr {max($latest, $late)}]
         set earliest [expr {$earliest eq "" ? $early : min($earliest, $early)}]
     }
-    if {[llength $padded]} {
-        set added 0.0
-        set cells 0
-        foreach {group before count} $padded {
-            set added [expr {$added + [lindex [dict get $arrivals $group] 1] - $before}]
-            incr cells $count
-        }
-        set delay_unit [expr {$added / $cells}]
-    }
-    puts [format "balance round %d: earliest %.3f ns, latest %.3f ns at %s, delay cell %.3f ns" \
-        $round $earliest $latest $latest_group $delay_unit]
+    puts [format "balance round %d: earliest %.3f ns, latest %.3f ns at %s" \
+        $round $earliest $latest $latest_group]
     if {$target eq ""} { set target $latest }
-    set padded {}
+    set added 0
     dict for {group times} $arrivals {
         set late [lindex $times 1]
-        set count [expr {int(floor(($target - $late) / $delay_unit))}]
+        if {![dict exists $first_late $group]} { dict set first_late $group $late }
+        if {[dict exists $cells_in $group]} {
+            set unit [expr {max(0.1, ($late - [dict get $first_late $group]) / [dict get $cells_in $group])}]
+            set count [expr {int(floor(($target - $late) / $unit))}]
+        } else {
+            set count [expr {int(floor(0.85 * ($target - $late) / $delay_unit))}]
+        }
         if {$count < 1} continue
         add_delay [clock_input [dict get $tap_drivers $group]] $count $::env(TREE_DELAY_CELL) clock_delay
-        lappend padded $group $late $count
+        dict incr cells_in $group $count
+        incr added $count
     }
-    if {![llength $padded]} break
+    puts "balance round $round: $added delay cells added"
+    if {!$added} break
     detailed_placement
 }
 
@@ -414,7 +423,7 @@ report_worst_slack -max -digits 3
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_NS) -repair_tns 100
 detailed_placement
 check_placement -verbose
 global_connect
