@@ -7,6 +7,10 @@ read_checkpoint $::env(ECO_INPUT)
 set corner $::env(ECO_CORNER)
 set check $::env(ECO_CHECK)
 read_views $corner
+if {$check eq "hold"} {
+    # Plain buffers for hold, as in the tree stage (flow/cts.mk)
+    set_dont_use $::env(HOLD_DONT_USE)
+}
 set block [ord::get_db_block]
 set reports $build/reports
 rename_clashing_nets
@@ -79,7 +83,13 @@ if {$before < $::env(ECO_MARGIN_NS) || ($check eq "setup" && $misses_before > 0)
     global_route -start_incremental
     if {$check eq "setup"} {
         repair_design
-        repair_timing -setup -setup_margin $::env(ECO_MARGIN_NS) -skip_pin_swap
+        # Sizing only: on the clean route of revision A the resizer cloned
+        # gates and placed the clones beside their far loads, and the nets
+        # from the originals to the clones came out at 0.42 pF once routed
+        # and extracted (setup -0.931 ns before, -7.330 ns after). A resized
+        # cell keeps its place and its nets' topology.
+        repair_timing -setup -setup_margin $::env(ECO_MARGIN_NS) -skip_pin_swap \
+            -skip_gate_cloning -skip_buffering
     } else {
         repair_timing -hold -hold_margin $::env(ECO_MARGIN_NS)
     }
