@@ -43,8 +43,14 @@ ci: function flow_ci early checker xcheck accuracy
 # Sign-off: revision A from a clean checkout to GDS and its views, the
 # command in both modes at every corner, then the project's own scripts on
 # the routed design. Every item runs, and the target fails if any failed.
-.PHONY: signoff own_checks
+.PHONY: signoff own_checks power_sources
+# The feed points of the sign-off configuration follow the power grid's
+# straps, which move with the outline; the sign-off target checks them
+power_sources: $(BUILD_DIR)/3_pdn.odb
+	ODB=$< $(OPENROAD) scripts/power_sources.tcl
+
 signoff: gds handoff
+	ODB=build/a/final.odb CHECK=1 $(OPENROAD) scripts/power_sources.tcl
 	signoff run signoff/despreader.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/a/logs/signoff.log; \
 		status=$${PIPESTATUS[0]}; $(MAKE) own_checks || status=1; exit $$status
 
