@@ -156,6 +156,9 @@ if {$after < $before - 0.001} {
     # The dropped database stays beside the stage's output for diagnosis
     file rename -force $::env(BUILD_DIR)/$::env(ECO_NAME).odb $::env(BUILD_DIR)/$::env(ECO_NAME)_dropped.odb
     file copy -force $::env(BUILD_DIR)/$::env(ECO_INPUT).odb $::env(BUILD_DIR)/$::env(ECO_NAME).odb
+    # The copy keeps its source's time, which is older than the stage's
+    # stamp, so make would run the stage again on the next call
+    file mtime $::env(BUILD_DIR)/$::env(ECO_NAME).odb [clock seconds]
     set kept "; the ECO lowered the worst slack and was dropped, so the stage passes $::env(ECO_INPUT) on unchanged"
     puts "ECO dropped: $check slack $after ns after it, $before ns before"
 }
