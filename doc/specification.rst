@@ -377,3 +377,14 @@ Floorplan
 ---------
 
 The floorplan and its derivation are in :doc:`floorplan`.
+
+RTL status
+----------
+
+RTL freeze is declared at commit ``f626d62``, the last change to the RTL
+(the energy ring as a packed array, for the sign-off's name match). The
+whole sign-off run of revision A on the flow of commit ``50f558a`` proved
+the final netlist equal to this RTL (the ``rtl`` check, 7 of 7 items), and
+the bench covers 99.6% of its lines and 99.5% of its branches. From here
+on, an RTL change needs a reason from a report, a review or a failing test,
+and its commit records that reason.
