@@ -23,7 +23,7 @@ detailed route stalled near 12,000 markers (run record of the route). A
 later trial at 40% with the placement spread (density 0.52, the minimum
 feasible there being about 0.49) still overflowed by 3,407, 2,250 of it on
 met2 in the strips between the macro rows. At 30% the global route leaves an
-overflow of 47 to 164 and the detailed route ends clean, so the outline is
+overflow of 47 to 164 (88 in the whole run) and the detailed route ends clean, so the outline is
 drawn at 30%, which misses the specification's figure:
 
 .. list-table::
@@ -31,8 +31,9 @@ drawn at 30%, which misses the specification's figure:
 
    * - Quantity
      - Value
-   * - cell area of the scan netlist
-     - 315,347 um2
+   * - cell area of the scan netlist (whole run of the flow of commit
+       ``50f558a``, ``build/a/outline.tcl``)
+     - 315,204 um2
    * - macro area (seven 683.1 x 416.54, two 479.78 x 397.5)
      - 2,373,194 um2
    * - core area, macros + cells / 0.30

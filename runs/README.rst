@@ -170,6 +170,24 @@ otherwise; area is the standard-cell area without fill.
      - 164
      - 0
      -
+   * - :doc:`closure_a`, :doc:`signoff_a` (whole run on the clean route)
+     - 50f558a
+     - sign-off
+     - -0.884
+     - -16.56
+     - +0.008 (shift, ff)
+     - 88
+     - 0
+     - 401,929
+   * - :doc:`closure_a` (closure trial, scratch build)
+     - 50f558a and the settings in the record
+     - setup ECO, stopped
+     - -1.588 (extracted)
+     -
+     -
+     - 108
+     - 0
+     -
    * - :doc:`clock_tree_trial`
      - 7fbdb7c
      - trial tree
