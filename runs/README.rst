@@ -188,6 +188,15 @@ otherwise; area is the standard-cell area without fill.
      - 108
      - 0
      -
+   * - :doc:`closure_a` (sizing-only setup ECO on the whole run's route)
+     - 7043b1d
+     - setup ECO
+     - -0.450 (extracted)
+     -
+     -
+     -
+     - 4
+     -
    * - :doc:`clock_tree_trial`
      - 7fbdb7c
      - trial tree

@@ -165,11 +165,33 @@ Two traps of the pass
   the file's time was set after the stamp's and ``make own_checks`` ran on
   the untouched final database. The ECO stage now sets the copy's time.
 
+Sizing-only setup ECO on the whole run's route
+-----------------------------------------------
+
+Run: the setup ECO stage of commit ``7043b1d`` (``flow/scripts/eco.tcl``,
+sizing only) by itself on a copy of the whole run's ``8_route.odb``, twelve
+threads, outside make so that the earlier stages stayed as they were. The
+stage's record::
+
+    func mode, setup at ss_100C_1v60: -0.931 ns before, -0.450 ns after; slew or capacitance misses 954 before, 456 after
+
+``repair_design`` resized 284 gates and added 13 buffers, ``repair_timing``
+upsized 110 gates (its own view: +0.014 ns), and 991 nets were routed
+again. Routed and extracted, the stage kept its result: setup rose by
+0.481 ns and half of the slew and capacitance misses were mended. Its
+detailed route ended after 64 passes with 4 markers, which the later ECO
+and antenna rounds would have to clear. The worst paths after it are the
+sine table's (``accumulator.theta[23]`` to ``sample_rotator.cosine[6]``,
+-0.450 ns) and ``scan_in[5]`` into ``control.registers.stray_count[24]``
+(-0.224 ns, the delay cell that the tree stage's hold repair had put
+there). The hold, shift and antenna stages and sign-off were not run after
+it.
+
 What was not done
 -----------------
 
-The trial's setup ECO was not routed to the end or extracted, so the
-sizing-only ECO's gain after routing is not measured. The extracted skew
+The sizing-only ECO has not been through a whole pass, and its 4 router
+markers were not cleared. The extracted skew
 inside one unit (0.46 to 0.59 ns between launch and capture on the worst
 paths) costs as much as the remaining setup miss; balancing the taps on
 extracted parasitics was not tried.
