@@ -144,8 +144,29 @@ set sinks [clock_sinks $clock_port]
 foreach term [$clock_port getITerms] {
     $term disconnect
 }
+# Trunk cells invert: at the slow corner a clkinv_16 drives an 800 um segment
+# (0.2 pF) in 0.28 to 0.29 ns, a clkbuf_16 in 0.50 ns, and the five trunk
+# buffers to the north-east taps took 2.6 ns of an insertion delay of 4.3 ns.
+# Taps hang only on trunk ends, which have no trunk below them, so each end
+# is a buffer where the cell above it leaves the clock true and an inverter
+# where it leaves it inverted: every tap gets the clock true.
+set inverted() 0
 foreach {name feed x y feeds_taps} $trunk {
-    set buffer($name) [new_cell $::env(TREE_ROOT_BUFFER) clock_trunk_$name $x $y]
+    set above $inverted($feed)
+    if {$feeds_taps} {
+        set master [expr {$above ? $::env(TREE_TRUNK_INVERTER) : $::env(TREE_ROOT_BUFFER)}]
+    } else {
+        set master $::env(TREE_TRUNK_INVERTER)
+    }
+    set inverted($name) [expr {$master eq $::env(TREE_TRUNK_INVERTER) ? !$above : $above}]
+    set trunk_master($name) $master
+    if {$feeds_taps && $inverted($name)} {
+        error "trunk end $name would give its taps an inverted clock"
+    }
+    puts [format "trunk cell %-24s %-28s clock %s" $name $master [expr {$inverted($name) ? "inverted" : "true"}]]
+}
+foreach {name feed x y feeds_taps} $trunk {
+    set buffer($name) [new_cell $trunk_master($name) clock_trunk_$name $x $y]
     set trunk_net($name) [new_clock_net clock_trunk_$name]
     [clock_output $buffer($name)] connect $trunk_net($name)
     if {$feed eq ""} {
@@ -239,6 +260,47 @@ foreach group $small {
     dict unset groups $group
 }
 
+# Large groups
+# Below its gate, the tree builder gave a group of 521 sinks three buffer
+# levels, and it was the latest tap of the unbalanced tree (4.21 ns at the
+# slow corner, against 3.5 to 3.9 ns for groups of 100 to 200 sinks). A group
+# of more than TAP_MAX_SINKS sinks is cut in halves across its longer side
+# until no part is larger, and each part gets a driver of its own.
+proc split_terms {terms limit} {
+    if {[llength $terms] <= $limit} { return [list $terms] }
+    set points {}
+    foreach term $terms {
+        lappend points [list $term {*}[pin_center $term]]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lmap point [lsort -real -index [expr {$wide >= $tall ? 1 : 2}] $points] {lindex $point 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_terms [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_terms [lrange $sorted $half end] $limit]]
+}
+set parts {}
+dict for {group terms} $groups {
+    lassign $group tap domain
+    if {[[[lindex $terms 0] getInst] isBlock] || [llength $terms] <= $::env(TAP_MAX_SINKS)} {
+        dict set parts $group $terms
+        continue
+    }
+    set index 0
+    foreach part [split_terms $terms $::env(TAP_MAX_SINKS)] {
+        incr index
+        dict set parts [list ${tap}_$index $domain] $part
+        foreach {name x y} $taps {
+            if {$name eq $tap} { set point [list $x $y] }
+        }
+        lappend taps ${tap}_$index {*}$point
+    }
+    puts [format "tap %s %s: %d sinks in %d parts" $tap $domain [llength $terms] $index]
+}
+set groups $parts
+
 # Tap drivers
 # A gate keeps its own instance and output net for its largest group.
 foreach sink $sinks {
@@ -259,6 +321,7 @@ foreach {name x y} $taps {
 }
 set leaf_nets {}
 set tap_drivers {}
+set end_inputs {}
 set sink_group {}
 dict for {group terms} $groups {
     lassign $group tap domain
@@ -317,6 +380,7 @@ dict for {group terms} $groups {
     set input [clock_input $driver]
     if {[$input getNet] ne "NULL"} { $input disconnect }
     $input connect $trunk_net($feed)
+    dict lappend end_inputs $feed [list $input $x $y]
     foreach term $terms {
         dict set sink_group $term $group
         if {[$term getNet] ne $net} {
@@ -327,6 +391,37 @@ dict for {group terms} $groups {
     if {!$macro} { lappend leaf_nets [$net getName] }
     dict set tap_drivers $group $driver
     puts [format "tap %-32s %-30s %5d sinks, from %-8s driver %s" $tap $domain [llength $terms] $feed [$driver getName]]
+}
+
+# Crowded trunk ends
+# A trunk end that drives more than TREE_END_FANOUT taps gets parallel cells
+# of its own kind beside it, each driving the taps of one sector around it.
+# Routed, the end south_1_taps drove 18 taps and 0.388 pF in 0.73 ns at the
+# slow corner, and the cell after it took 0.49 ns on that slow edge.
+dict for {feed inputs} $end_inputs {
+    set count [llength $inputs]
+    set ways [expr {int(ceil(double($count) / $::env(TREE_END_FANOUT)))}]
+    if {$ways < 2} continue
+    lassign [pin_center [clock_output $buffer($feed)]] fx fy
+    set around [lsort -real -index 3 [lmap entry $inputs {
+        lassign $entry input x y
+        list $input $x $y [expr {atan2($y - $fy, $x - $fx)}]
+    }]]
+    set feed_net [[clock_input $buffer($feed)] getNet]
+    for {set way 1} {$way < $ways} {incr way} {
+        set cell [new_cell $trunk_master($feed) clock_trunk_${feed}_$way $fx $fy]
+        set net [new_clock_net clock_trunk_${feed}_$way]
+        [clock_input $cell] connect $feed_net
+        [clock_output $cell] connect $net
+        set first [expr {$way * $count / $ways}]
+        set last [expr {($way + 1) * $count / $ways - 1}]
+        foreach entry [lrange $around $first $last] {
+            set input [lindex $entry 0]
+            $input disconnect
+            $input connect $net
+        }
+    }
+    puts [format "trunk end %s: %d taps on %d cells" $feed $count $ways]
 }
 
 # Legal places for the trunk and the tap drivers
@@ -367,7 +462,16 @@ for {set round 1} {$round <= $::env(TREE_BALANCE_ROUNDS)} {incr round} {
     }
     puts [format "balance round %d: earliest %.3f ns, latest %.3f ns at %s" \
         $round $earliest $latest $latest_group]
-    if {$target eq ""} { set target $latest }
+    if {$target eq ""} {
+        set target $latest
+        # The unbalanced tree, latest tap first, for the stage's log
+        set order {}
+        dict for {group times} $arrivals { lappend order [list $group {*}$times] }
+        foreach entry [lsort -real -decreasing -index 2 $order] {
+            lassign $entry group early late count
+            puts [format "unbalanced %-32s %-30s %5d sinks %7.3f %7.3f ns" {*}$group $count $early $late]
+        }
+    }
     set added 0
     dict for {group times} $arrivals {
         set late [lindex $times 1]

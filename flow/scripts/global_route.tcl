@@ -10,7 +10,7 @@ set reports $build/reports
 # The constraints propagate the clocks once a tree drives them
 set ::clock_tree_built 0
 foreach term [[[$block findBTerm clk] getNet] getITerms] {
-    if {[string match *clkbuf* [[[$term getInst] getMaster] getName]]} {
+    if {[regexp {clkbuf|clkinv} [[[$term getInst] getMaster] getName]]} {
         set ::clock_tree_built 1
     }
 }
