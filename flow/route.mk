@@ -43,15 +43,13 @@ route: $(BUILD_DIR)/8_route.odb
 # 8 Timing ECO on the routed database: setup at the slow corner, then hold at
 # the fast corner, each with the extraction rules that sign-off takes there
 export ECO_MARGIN_NS := 0.05
-# Unchanged cells within this distance of a new or resized one may move
-export ECO_WINDOW_UM := 10
 export RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 export RCX_RULES_$(SLOW_CORNER) := max
 export RCX_RULES_$(FAST_CORNER) := min
 
 $(STAMPS)/eco_setup: $(BUILD_DIR)/8_route.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl \
 		flow/constraints/func.sdc FORCE
-	$(call stamp,ECO_MARGIN_NS ECO_WINDOW_UM HOLD_DONT_USE SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL)
+	$(call stamp,ECO_MARGIN_NS HOLD_DONT_USE SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL)
 
 $(BUILD_DIR)/8_1_eco_setup.odb: export ECO_INPUT := 8_route
 $(BUILD_DIR)/8_1_eco_setup.odb: export ECO_CORNER := $(SLOW_CORNER)
@@ -63,7 +61,7 @@ $(BUILD_DIR)/8_1_eco_setup.odb: $(STAMPS)/eco_setup
 
 $(STAMPS)/eco_hold: $(BUILD_DIR)/8_1_eco_setup.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl \
 		flow/constraints/func.sdc FORCE
-	$(call stamp,ECO_MARGIN_NS ECO_WINDOW_UM HOLD_DONT_USE FAST_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL)
+	$(call stamp,ECO_MARGIN_NS HOLD_DONT_USE FAST_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL)
 
 $(BUILD_DIR)/8_2_eco_hold.odb: export ECO_INPUT := 8_1_eco_setup
 $(BUILD_DIR)/8_2_eco_hold.odb: export ECO_CORNER := $(FAST_CORNER)
@@ -78,7 +76,7 @@ $(BUILD_DIR)/8_2_eco_hold.odb: $(STAMPS)/eco_hold
 # the largest spread of arrivals, so it is repaired there.
 $(STAMPS)/eco_shift: $(BUILD_DIR)/8_2_eco_hold.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl \
 		flow/constraints/shift.sdc FORCE
-	$(call stamp,ECO_MARGIN_NS ECO_WINDOW_UM HOLD_DONT_USE SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL)
+	$(call stamp,ECO_MARGIN_NS HOLD_DONT_USE SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL)
 
 $(BUILD_DIR)/8_3_eco_shift.odb: export ECO_INPUT := 8_2_eco_hold
 $(BUILD_DIR)/8_3_eco_shift.odb: export ECO_CORNER := $(SLOW_CORNER)

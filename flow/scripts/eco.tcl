@@ -93,65 +93,25 @@ if {$before < $::env(ECO_MARGIN_NS) || ($check eq "setup" && $misses_before > 0)
     } else {
         repair_timing -hold -hold_margin $::env(ECO_MARGIN_NS)
     }
-    # Only new and resized cells and their near neighbours move: the others
-    # are locked while the detailed placer legalizes, and placed again after
-    # it. With every other cell locked, the placer had to take a new or grown
-    # cell to the nearest free sites, which in the full strips lay far off: a
-    # repair buffer's net came out of the route at 8 ns of slew, and clones'
-    # nets at 0.42 pF. Cells within ECO_WINDOW_UM of a changed one may make
-    # room for it instead.
-    set bin [ord::microns_to_dbu $::env(ECO_WINDOW_UM)]
-    set near {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $places $name] && [dict get $places $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
-        lassign [$inst getLocation] x y
-        dict set near [expr {$x / $bin}],[expr {$y / $bin}] 1
-    }
-    proc near_change {inst} {
-        global near bin
-        lassign [$inst getLocation] x y
-        set i [expr {$x / $bin}]
-        set j [expr {$y / $bin}]
-        foreach di {-1 0 1} {
-            foreach dj {-1 0 1} {
-                if {[dict exists $near [expr {$i + $di}],[expr {$j + $dj}]]} { return 1 }
-            }
-        }
-        return 0
-    }
+    # Only new and resized cells move: the others are locked while the
+    # detailed placer legalizes, and placed again after it. Freeing the cells
+    # within 10 um of a changed one as well let the placer shuffle 10,420
+    # cells; 1,621 nets were routed again instead of 991, and on the route of
+    # revision A the worst setup went from -0.931 to -5.897 ns, where locking
+    # every unchanged cell gave -0.450 ns (runs/closure_b.rst).
     set locked {}
-    set free 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
                 && [dict get $places $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-            if {[near_change $inst]} {
-                incr free
-            } else {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
-    }
-    puts "ECO placement: [dict size $near] bins of [format %.1f $::env(ECO_WINDOW_UM)] um with changes, $free unchanged cells free to move"
-    set wanted {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            dict set wanted [$inst getName] [$inst getLocation]
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    set moved 0.0
-    dict for {name location} $wanted {
-        lassign $location x0 y0
-        lassign [[$block findInst $name] getLocation] x1 y1
-        set moved [expr {max($moved, abs($x1 - $x0) + abs($y1 - $y0))}]
-    }
-    puts [format "ECO placement: largest move in legalization %.1f um" [ord::dbu_to_microns $moved]]
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
