@@ -525,7 +525,12 @@ report_worst_slack -max -digits 3
 # leaves a constant net alone, so scan_en is freed while the copies' test
 # enables are buffered.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+# The margins allow for routing: on the whole run's route, the 945 pins over
+# the slew limit once extracted had 0.35 to 0.67 ns on the placement
+# estimates, 1.5 times less at the median (runs/closure_b.rst). With 10% of
+# margin the repair saw 9 of them; with 40% it resized 1,850 cells and added
+# 278 buffers, for 0.4% more cell area.
+repair_design -slew_margin 40 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_NS) -repair_tns 100
 detailed_placement
