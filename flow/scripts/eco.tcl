@@ -83,6 +83,19 @@ if {$before < $::env(ECO_MARGIN_NS) || ($check eq "setup" && $misses_before > 0)
     global_route -start_incremental
     if {$check eq "setup"} {
         repair_design
+        # The repair's resizing is kept and its buffers are taken out again.
+        # On the route of revision A its 13 buffers (wire14891 to wire14903)
+        # were 9 of the 30 worst slew misses once routed: the resizer put a
+        # clkbuf_1 9 um from the input buffer that it was to relieve, and its
+        # net came out of the route at 0.88 pF and 8.1 ns (runs/closure_b.rst).
+        set added {}
+        foreach inst [$block getInsts] {
+            if {![dict exists $places [$inst getName]]} { lappend added [$inst getName] }
+        }
+        if {[llength $added]} {
+            remove_buffers {*}$added
+        }
+        puts "ECO: [llength $added] buffers of repair_design taken out"
         # Sizing only: on the clean route of revision A the resizer cloned
         # gates and placed the clones beside their far loads, and the nets
         # from the originals to the clones came out at 0.42 pF once routed
