@@ -101,10 +101,17 @@ if {$before < $::env(ECO_MARGIN_NS) || ($check eq "setup" && $misses_before > 0)
         # from the originals to the clones came out at 0.42 pF once routed
         # and extracted (setup -0.931 ns before, -7.330 ns after). A resized
         # cell keeps its place and its nets' topology.
-        repair_timing -setup -setup_margin $::env(ECO_MARGIN_NS) -skip_pin_swap \
-            -skip_gate_cloning -skip_buffering
+        # Buffer removal is skipped too: on the route of the inverting tree
+        # its first move stopped the session with RSZ-0074 (no tree from the
+        # global routes of a four-pin net). Should the repair stop all the
+        # same, the changes it made stand, and the guard below judges them.
+        set repair [list repair_timing -setup -setup_margin $::env(ECO_MARGIN_NS) -skip_pin_swap \
+            -skip_gate_cloning -skip_buffering -skip_buffer_removal]
     } else {
-        repair_timing -hold -hold_margin $::env(ECO_MARGIN_NS)
+        set repair [list repair_timing -hold -hold_margin $::env(ECO_MARGIN_NS)]
+    }
+    if {[catch $repair message]} {
+        puts "ECO: repair_timing stopped ($message); its changes so far stand"
     }
     # Only new and resized cells move: the others are locked while the
     # detailed placer legalizes, and placed again after it. Freeing the cells
