@@ -95,8 +95,25 @@ $(BUILD_DIR)/8_4_antenna.odb: export ANTENNA_INPUT := 8_3_eco_shift
 $(BUILD_DIR)/8_4_antenna.odb: $(STAMPS)/antenna
 	$(call stage,antenna,8_4_antenna)
 
+# Last ECO on the antenna-clean route: setup by sizing at the slow corner and
+# named edits for the misses that sign-off found after the antenna stage in
+# the whole run of commit 13a5d48 (flow/scripts/eco_last.tcl)
+export ECO_LAST_HOLD_CELL := sky130_fd_sc_hd__dlygate4sd1_1
+export ECO_LAST_CLOCK_LEAF := clkbuf_4_2__f_clk_lite
+$(STAMPS)/eco_last: $(BUILD_DIR)/8_4_antenna.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/extract.tcl \
+		flow/scripts/eco_last.tcl flow/constraints/func.sdc FORCE
+	$(call stamp,ECO_MARGIN_NS ECO_LAST_HOLD_CELL ECO_LAST_CLOCK_LEAF ANTENNA_ROUNDS_ROUTED DIODE_CELL SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL)
+
+$(BUILD_DIR)/8_5_eco_last.odb: export ECO_INPUT := 8_4_antenna
+$(BUILD_DIR)/8_5_eco_last.odb: export ECO_CORNER := $(SLOW_CORNER)
+$(BUILD_DIR)/8_5_eco_last.odb: export ECO_CHECK := setup
+$(BUILD_DIR)/8_5_eco_last.odb: export ECO_MODE := func
+$(BUILD_DIR)/8_5_eco_last.odb: export ECO_NAME := 8_5_eco_last
+$(BUILD_DIR)/8_5_eco_last.odb: $(STAMPS)/eco_last
+	$(call stage,eco_last,8_5_eco_last)
+
 # 9 Final database, netlist and GDS
-export FINAL_INPUT := 8_4_antenna
+export FINAL_INPUT := 8_5_eco_last
 export LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 export KIT
 
@@ -113,7 +130,8 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/scripts/stream_gds.py
 $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb flow/scripts/picture.py
 	$(PYTHON_EXE) flow/scripts/picture.py $(BUILD_DIR)/final.def $@ routed
 
-.PHONY: eco antenna final gds
+.PHONY: eco antenna eco_last final gds
+eco_last: $(BUILD_DIR)/8_5_eco_last.odb
 eco: $(BUILD_DIR)/8_3_eco_shift.odb
 antenna: $(BUILD_DIR)/8_4_antenna.odb
 final: $(BUILD_DIR)/final.odb

@@ -1,0 +1,258 @@
+# Last ECO on the antenna-clean route, at the slow corner: setup by sizing
+# only, as in the setup ECO (flow/scripts/eco.tcl, whose steps this script
+# repeats), and named edits for misses that sign-off found after the
+# antenna stage (runs/closure_b.rst):
+# - shift-mode hold at tt_025C_1v80 and ff_n40C_1v95 on the reset inputs
+#   (lite_rst_n -0.041 ns, rst_n -0.015 ns; the shift ECO repairs at the slow
+#   corner only): a delay cell in front of each synchronizer's first
+#   register, whose path has a 5 ns bound and 4.3 ns of slack at the slow
+#   corner;
+# - clock pin slew at tt_025C_1v80 on the twelve registers of one clk_lite
+#   leaf (169 ps against 150): the leaf's far half gets a driver of its own,
+#   fed by the same net as the leaf's driver.
+# Rerouted nets can break the antenna rule again, so the stage repairs
+# antennas before it writes its database.
+
+source flow/scripts/load.tcl
+source flow/scripts/net_names.tcl
+read_checkpoint $::env(ECO_INPUT)
+set corner $::env(ECO_CORNER)
+set check $::env(ECO_CHECK)
+read_views $corner
+if {$check eq "hold"} {
+    # Plain buffers for hold, as in the tree stage (flow/cts.mk)
+    set_dont_use $::env(HOLD_DONT_USE)
+}
+set block [ord::get_db_block]
+set reports $build/reports
+rename_clashing_nets
+set_thread_count $::env(ROUTE_THREADS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock met3-$::env(MAX_ROUTING_LAYER)
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+set_wire_estimates
+
+# Extracted parasitics, with the rules that sign-off takes for the corner,
+# from a session of its own. The SDC is read again once they are in, since
+# its port budgets follow the tree's arrivals.
+proc extract {checkpoint} {
+    global corner
+    set spef $::env(BUILD_DIR)/reports/$::env(ECO_NAME)_$checkpoint.spef
+    exec env EXTRACT_INPUT=$checkpoint EXTRACT_CORNER=$corner EXTRACT_SPEF=$spef \
+        openroad -no_init -no_splash -exit flow/scripts/extract.tcl >@ stdout 2>@ stderr
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc flow/constraints/$::env(ECO_MODE).sdc
+    set_propagated_clock [all_clocks]
+}
+
+proc slack {} {
+    global check
+    return [sta::worst_slack_cmd [expr {$check eq "setup" ? "max" : "min"}]]
+}
+
+# Slew and capacitance misses at the corner, which the setup round also mends
+proc electrical_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# The worst paths before and after, with loads and slews, for the stage's record
+proc report_paths {file} {
+    global check
+    report_checks -path_delay [expr {$check eq "setup" ? "max" : "min"}] -group_path_count 5 \
+        -fields {fanout cap slew} -digits 3 > $file
+}
+
+extract $::env(ECO_INPUT)
+report_paths $reports/$::env(ECO_NAME)_paths_before.txt
+set before [expr {[slack] * 1e9}]
+set misses_before [electrical_misses]
+puts "mode $::env(ECO_MODE)"
+puts [format "%s at %s before the ECO: %.3f ns, %d slew or capacitance misses" $check $corner $before $misses_before]
+
+if {1} {
+    # Where each cell stands and what each net connects before repair, so
+    # that only the nets of new, moved or resized cells, and nets that gained
+    # or lost pins (cloning, buffering), lose their wires
+    set places {}
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    }
+    proc net_pins {net} {
+        set pins {}
+        foreach term [$net getITerms] {
+            lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+        }
+        return [lsort $pins]
+    }
+    set connections {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set connections [$net getName] [net_pins $net]
+        }
+    }
+    remove_fillers
+    global_route -start_incremental
+    set repair [list repair_timing -setup -setup_margin $::env(ECO_MARGIN_NS) -skip_pin_swap \
+        -skip_gate_cloning -skip_buffering -skip_buffer_removal]
+    if {[catch $repair message]} {
+        puts "ECO: repair_timing stopped ($message); its changes so far stand"
+    }
+
+    # Delay cells on the reset inputs, beside the registers
+    foreach {pin name} {lite_reset_sync.stage_1_reg/D eco_hold_lite_rst main_reset_sync.stage_1_reg/D eco_hold_main_rst} {
+        set term [sta::sta_to_db_pin [get_pins $pin]]
+        lassign [[$term getInst] getLocation] x y
+        insert_buffer -buffer_cell $::env(ECO_LAST_HOLD_CELL) -net [get_full_name [get_nets -of_objects [get_pins $pin]]] \
+            -load_pins [get_pins $pin] -buffer_name $name -net_name $name \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        puts "ECO: $name ($::env(ECO_LAST_HOLD_CELL)) in front of $pin"
+    }
+
+    # The wide clk_lite leaf: its sinks farther from the driver along the
+    # leaf's longer side than the median go to a second driver of the same
+    # cell, placed at their centre and fed by the net that feeds the first
+    set driver [$block findInst $::env(ECO_LAST_CLOCK_LEAF)]
+    if {$driver eq "NULL"} { error "no clock leaf driver $::env(ECO_LAST_CLOCK_LEAF)" }
+    set leaf [[$driver findITerm X] getNet]
+    set feed [[$driver findITerm A] getNet]
+    set points {}
+    foreach term [$leaf getITerms] {
+        if {[$term isOutputSignal]} continue
+        lassign [[$term getInst] getLocation] x y
+        lappend points [list $term $x $y]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    lassign [$driver getLocation] dx dy
+    set origin [expr {$axis == 1 ? $dx : $dy}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    # The half on the side away from the driver
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    set far [expr {abs([lindex $high end $axis] - $origin) > abs([lindex $low 0 $axis] - $origin) ? $high : $low}]
+    set cx 0
+    set cy 0
+    foreach point $far {
+        incr cx [lindex $point 1]
+        incr cy [lindex $point 2]
+    }
+    set cx [expr {$cx / [llength $far]}]
+    set cy [expr {$cy / [llength $far]}]
+    set split [odb::dbInst_create $block [$driver getMaster] eco_clock_split]
+    $split setLocation $cx $cy
+    $split setPlacementStatus PLACED
+    set net [odb::dbNet_create $block eco_clock_split]
+    $net setSigType CLOCK
+    [$split findITerm A] connect $feed
+    [$split findITerm X] connect $net
+    foreach point $far {
+        set term [lindex $point 0]
+        $term disconnect
+        $term connect $net
+    }
+    global_connect
+    puts "ECO: eco_clock_split drives [llength $far] of the [llength $points] sinks of [$leaf getName]"
+
+    # Only new and resized cells move: the others are locked while the
+    # detailed placer legalizes, and placed again after it. Freeing the cells
+    # within 10 um of a changed one as well let the placer shuffle 10,420
+    # cells; 1,621 nets were routed again instead of 991, and on the route of
+    # revision A the worst setup went from -0.931 to -5.897 ns, where locking
+    # every unchanged cell gave -0.450 ns (runs/closure_b.rst).
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
+                && [dict get $places $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] && [dict get $places $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $changed $name]} continue
+        if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+            dict set changed $name $net
+        }
+    }
+    dict for {name net} $changed {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "ECO nets to route again: [dict size $changed]"
+    global_route -end_incremental -allow_congestion
+    detailed_route -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
+        -output_drc $reports/$::env(ECO_NAME)_drc.rpt -verbose 1
+    # Antennas on the rerouted nets; the checker's nets are kept, and the
+    # repair stops on a kept net, so their mark is lifted while it runs
+    set kept_nets {}
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend kept_nets $net
+        }
+    }
+    set antennas [check_antennas]
+    for {set round 1} {$round <= $::env(ANTENNA_ROUNDS_ROUTED) && $antennas > 0} {incr round} {
+        repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
+        global_connect
+        detailed_route -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
+            -output_drc $reports/$::env(ECO_NAME)_drc.rpt -verbose 1
+        set antennas [check_antennas]
+    }
+    foreach net $kept_nets {
+        $net setDoNotTouch 1
+    }
+    puts "ECO: $antennas nets over the antenna ratio after the route"
+    if {$antennas > 0} { error "$antennas nets over the antenna ratio after the last ECO" }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    write_checkpoint $::env(ECO_NAME)
+    extract $::env(ECO_NAME)
+} else {
+    write_checkpoint $::env(ECO_NAME)
+}
+
+set after [expr {[slack] * 1e9}]
+set misses_after [electrical_misses]
+report_paths $reports/$::env(ECO_NAME)_paths_after.txt
+
+# An ECO that leaves the worst slack lower than it found it is dropped, and
+# the stage passes its input on unchanged: on one rehearsal the setup round
+# mended 4,452 slew misses but routed a new scan-input buffer's net round a
+# macro, and the worst setup slack fell from -3.424 to -14.477 ns.
+set kept ""
+if {$after < $before - 0.001} {
+    # The dropped database stays beside the stage's output for diagnosis
+    file rename -force $::env(BUILD_DIR)/$::env(ECO_NAME).odb $::env(BUILD_DIR)/$::env(ECO_NAME)_dropped.odb
+    file copy -force $::env(BUILD_DIR)/$::env(ECO_INPUT).odb $::env(BUILD_DIR)/$::env(ECO_NAME).odb
+    # The copy keeps its source's time, which is older than the stage's
+    # stamp, so make would run the stage again on the next call
+    file mtime $::env(BUILD_DIR)/$::env(ECO_NAME).odb [clock seconds]
+    set kept "; the ECO lowered the worst slack and was dropped, so the stage passes $::env(ECO_INPUT) on unchanged"
+    puts "ECO dropped: $check slack $after ns after it, $before ns before"
+}
+set record [open $reports/$::env(ECO_NAME).txt w]
+puts $record [format "%s mode, %s at %s: %.3f ns before, %.3f ns after; slew or capacitance misses %d before, %d after%s" \
+    $::env(ECO_MODE) $check $corner $before $after $misses_before $misses_after $kept]
+close $record
+puts [format "%s at %s after the ECO: %.3f ns, %d slew or capacitance misses" $check $corner $after $misses_after]
