@@ -6,7 +6,9 @@
 #   (lite_rst_n -0.041 ns, rst_n -0.015 ns; the shift ECO repairs at the slow
 #   corner only): a delay cell in front of each synchronizer's first
 #   register, whose path has a 5 ns bound and 4.3 ns of slack at the slow
-#   corner;
+#   corner; and in front of control.registers.write_data[22], whose input
+#   s_axil_wdata[22] missed shift-mode hold by 0.032 ns at ff once the split
+#   below had delayed its clock (12.1 ns of setup slack there);
 # - clock pin slew at tt_025C_1v80 on the twelve registers of one clk_lite
 #   leaf (169 ps against 150): the leaf's far half gets a driver of its own,
 #   fed by the same net as the leaf's driver.
@@ -100,7 +102,8 @@ if {1} {
     }
 
     # Delay cells on the reset inputs, beside the registers
-    foreach {pin name} {lite_reset_sync.stage_1_reg/D eco_hold_lite_rst main_reset_sync.stage_1_reg/D eco_hold_main_rst} {
+    foreach {pin name} {lite_reset_sync.stage_1_reg/D eco_hold_lite_rst main_reset_sync.stage_1_reg/D eco_hold_main_rst
+            {control.registers.write_data[22]_reg/D} eco_hold_wdata_22} {
         set term [sta::sta_to_db_pin [get_pins $pin]]
         lassign [[$term getInst] getLocation] x y
         insert_buffer -buffer_cell $::env(ECO_LAST_HOLD_CELL) -net [get_full_name [get_nets -of_objects [get_pins $pin]]] \
