@@ -22,7 +22,9 @@ not route on met1 to met4: the global route overflowed by 1,863 and the
 detailed route stalled near 12,000 markers (run record of the route). A
 later trial at 40% with the placement spread (density 0.52, the minimum
 feasible there being about 0.49) still overflowed by 3,407, 2,250 of it on
-met2 in the strips between the macro rows. At 30% the global route leaves an
+met2 in the strips between the macro rows; on the flow of commit ``4acc1ee``
+it overflowed by 1,637 at 40% and by 777 at 35% (``runs/closure_b.rst``). At
+30% the global route leaves an
 overflow of 47 to 164 (88 in the whole run) and the detailed route ends clean, so the outline is
 drawn at 30%, which misses the specification's figure:
 

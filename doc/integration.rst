@@ -37,11 +37,16 @@ four copies must receive the same phase of ``clk_lite_en``.
 The specification holds the insertion delay from the ``clk`` pin to every
 register and macro clock pin within 3.5 ns, and the skew within 0.7 ns, at
 every sign-off corner, so that the sibling despreaders can be balanced
-against one another. Revision A does not meet this yet: its tree is
-estimated at 4.26 ns of insertion and 0.80 ns of skew at ss_100C_1v60
-(commit ``0089ab5``, wire estimates fitted to extraction), and the top level
-must not take the 3.5 ns figure for granted until the README says it is
-met. The figures at each corner for a routed database come from
+against one another. On the final database of revision A's latest whole
+pass (commit ``a6f5d74``, extracted with the sign-off rules) the insertion
+delay is 3.421 ns at ss_100C_1v60, 1.934 ns at tt_025C_1v80 and 1.276 ns at
+ff_n40C_1v95, with 0.428, 0.247 and 0.156 ns of skew. The margin at the
+slow corner is 0.079 ns, and a later change to the tree or the last ECO
+stage must be read again before the top balances against it. The clock
+leaves the pin through an inverting trunk (``clkinv_16``, with a buffer at
+a trunk end where the sense would arrive inverted), so the trunk's nets
+carry an inverted clock between its cells; every register and macro pin
+takes it true. The figures at each corner for a routed database come from
 ``scripts/clock_tree_report.tcl`` on its extracted parasitics.
 
 ``rst_n`` and ``lite_rst_n`` are asynchronous to the block and are

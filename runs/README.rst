@@ -197,6 +197,60 @@ otherwise; area is the standard-cell area without fill.
      -
      - 4
      -
+   * - :doc:`closure_b` (tree stage trial: inverting trunk, split taps)
+     - 167cca3
+     - tree stage, scratch build
+     - +0.754 (estimates)
+     -
+     - +0.096 (ff)
+     -
+     -
+     -
+   * - :doc:`closure_b` (ECO with near cells free, on the run of 50f558a)
+     - 167cca3
+     - setup ECO, dropped
+     - -5.897 (extracted)
+     -
+     -
+     -
+     - 0
+     -
+   * - :doc:`closure_b` (antenna repair at global route)
+     - 50f558a flow, scratch build
+     - global route, stopped (GRT-0232)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`closure_b` (outline at 40%, 35%)
+     - 4acc1ee
+     - global route, scratch builds
+     - -4.712, -3.284
+     -
+     -
+     - 1,637, 777
+     -
+     -
+   * - :doc:`closure_b` (whole run)
+     - 13a5d48
+     - sign-off
+     - -0.064
+     - -0.064
+     - -0.041 (shift, tt)
+     - 84
+     - 0
+     - 412,838
+   * - :doc:`closure_b` (last ECO stage, final state)
+     - a6f5d74
+     - sign-off
+     - +0.057
+     - 0
+     - +0.013 (shift, ff)
+     - 84
+     - 0
+     - 412,916
    * - :doc:`clock_tree_trial`
      - 7fbdb7c
      - trial tree
