@@ -382,7 +382,17 @@ insertion and skew. Cell area 412,916 um2, wire 2,352,977 um, 379,025
 vias, power 114.0 mW (87.2 mW in the macros), IR drop 0.41%.
 
 ``signoff run signoff/despreader.toml --record`` was run once more on the
-same build with the stale row removed; its verdict is in the README.
+same build with the stale row removed::
+
+    SIGNOFF OPEN despreader-a (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Not done in this pass: revision B; buffers on the routes of the remaining
+long nets and of the SRAM data pins reached round the macros (electrical);
+a tree whose leaf clusters stay narrow without the last stage's named
+split; a setup repair after the antenna stage other than the named last
+stage. The last stage's edits name instances of this database and stop on a
+missing one, so a rebuild whose tree or repair names cells otherwise must
+read its misses again before the stage can serve.
 
 A comment in ``flow/scripts/cts.tcl`` (the repair after the tree) gives the
 margin's cost as 0.4% more cell area; it is 2.4% (9,660 um2 of about
