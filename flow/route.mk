@@ -8,6 +8,11 @@ export GROUTE_ADJUST_MET3 := 0.0
 export GROUTE_ADJUST_MET4 := 0.0
 export GROUTE_ITERATIONS := 50
 export GROUTE_OVERFLOW_LIMIT := 2500
+# Slew and capacitance repair on global-route parasitics (percent margins)
+export GROUTE_SLEW_LIMIT_NS := 0.75
+export GROUTE_SLEW_MARGIN := 30
+export GROUTE_CAP_MARGIN := 20
+export GROUTE_KEPT_BUFFER := sky130_fd_sc_hd__buf_8
 # Each antenna round reroutes its nets with the full congestion search, about
 # four minutes a pass here. Five rounds had not ended after 30 minutes, nor
 # one round after 25, so the repair is left to the rounds after the detailed
@@ -25,7 +30,7 @@ export FILL_CELLS := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_s
 
 $(STAMPS)/groute: $(BUILD_DIR)/$(GROUTE_INPUT).odb $(MACRO_LIBS) flow/scripts/load.tcl \
 		flow/scripts/global_route.tcl flow/constraints/func.sdc FORCE
-	$(call stamp,GROUTE_INPUT GROUTE_ADJUST_MET1 GROUTE_ADJUST_MET2 GROUTE_ADJUST_MET3 GROUTE_ADJUST_MET4 GROUTE_ITERATIONS GROUTE_OVERFLOW_LIMIT ANTENNA_ITERATIONS DONT_USE TIE_CELL DIODE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLOW_CORNER)
+	$(call stamp,GROUTE_SLEW_LIMIT_NS GROUTE_SLEW_MARGIN GROUTE_CAP_MARGIN GROUTE_KEPT_BUFFER GROUTE_INPUT GROUTE_ADJUST_MET1 GROUTE_ADJUST_MET2 GROUTE_ADJUST_MET3 GROUTE_ADJUST_MET4 GROUTE_ITERATIONS GROUTE_OVERFLOW_LIMIT ANTENNA_ITERATIONS DONT_USE TIE_CELL DIODE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLOW_CORNER)
 
 $(BUILD_DIR)/7_groute.odb: $(STAMPS)/groute
 	$(call stage,global_route,7_groute)
@@ -112,6 +117,29 @@ $(BUILD_DIR)/8_5_eco_last.odb: export ECO_NAME := 8_5_eco_last
 $(BUILD_DIR)/8_5_eco_last.odb: $(STAMPS)/eco_last
 	$(call stage,eco_last,8_5_eco_last)
 
+# Trial, not on the chain to the final database: slew and capacitance on the
+# antenna-clean route, at the slow corner. Each round splits long routes at
+# their middle, upsizes buffer drivers and puts a buffer beside other
+# drivers, by a plan from the nets' real routes (flow/scripts/eco_slew.tcl,
+# flow/scripts/plan_slew.py). On the route of commit a6f5d74 its new nets
+# were routed round the macros and the misses rose from 425 to 577
+# (runs/closure_c.rst); the global-route stage repairs them instead.
+export ECO_SLEW_LIMIT_NS := 0.75
+export ECO_SLEW_MARGIN := 0.1
+export ECO_SLEW_ROUNDS := 2
+export ECO_SLEW_SPLIT_UM := 600
+export ECO_SLEW_BUFFER := sky130_fd_sc_hd__buf_8
+$(STAMPS)/eco_slew: $(BUILD_DIR)/8_5_eco_last.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/extract.tcl \
+		flow/scripts/eco_slew.tcl flow/scripts/plan_slew.py flow/constraints/func.sdc FORCE
+	$(call stamp,ECO_SLEW_LIMIT_NS ECO_SLEW_MARGIN ECO_SLEW_ROUNDS ECO_SLEW_SPLIT_UM ECO_SLEW_BUFFER ANTENNA_ROUNDS_ROUTED DIODE_CELL SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL)
+
+$(BUILD_DIR)/8_6_eco_slew.odb: export ECO_INPUT := 8_5_eco_last
+$(BUILD_DIR)/8_6_eco_slew.odb: export ECO_CORNER := $(SLOW_CORNER)
+$(BUILD_DIR)/8_6_eco_slew.odb: export ECO_MODE := func
+$(BUILD_DIR)/8_6_eco_slew.odb: export ECO_NAME := 8_6_eco_slew
+$(BUILD_DIR)/8_6_eco_slew.odb: $(STAMPS)/eco_slew
+	$(call stage,eco_slew,8_6_eco_slew)
+
 # 9 Final database, netlist and GDS
 export FINAL_INPUT := 8_5_eco_last
 export LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
@@ -130,8 +158,9 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/scripts/stream_gds.py
 $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb flow/scripts/picture.py
 	$(PYTHON_EXE) flow/scripts/picture.py $(BUILD_DIR)/final.def $@ routed
 
-.PHONY: eco antenna eco_last final gds
+.PHONY: eco antenna eco_last eco_slew final gds
 eco_last: $(BUILD_DIR)/8_5_eco_last.odb
+eco_slew: $(BUILD_DIR)/8_6_eco_slew.odb
 eco: $(BUILD_DIR)/8_3_eco_shift.odb
 antenna: $(BUILD_DIR)/8_4_antenna.odb
 final: $(BUILD_DIR)/final.odb

@@ -54,15 +54,101 @@ regexp {Total wirelength: (\d+) um} $route_log -> wire_length
 estimate_parasitics -global_routing
 set routed_slack [sta::worst_slack_cmd max]
 
-# Timing and slew are repaired after the detailed route, on extracted
-# parasitics (the ECO stages). A repair here, with the incremental route of
-# every moved cell's nets, ran for over 20 minutes without ending.
+# Slew and capacitance on global-route parasitics
+# Timing is repaired after the detailed route, on extracted parasitics (the
+# ECO stages); a timing repair here, with the incremental route of every
+# moved cell's nets, ran for over 20 minutes without ending. Slew and
+# capacitance are repaired here instead, before the detailed route: after it,
+# buffers put in by an ECO were routed round the macros (a buffer's output
+# net of 1.07 pF; setup from +0.057 to -2.032 ns and misses from 425 to 577
+# in the trial of runs/closure_c.rst), while the global route's parasitics
+# already show about as many misses as extraction finds later (516 against
+# 502 on the run of commit 4acc1ee), detours included.
+proc electrical_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+set misses_routed [electrical_misses]
+
+# The nets into the kept checker cells are kept (flow/scripts/place.tcl), so
+# the resizer leaves them alone, and their drivers were only sized up (the
+# accumulator addends: o22ai_4 gates at 1.1 to 1.6 ns over 250 to 470 um).
+# Each such net with a pin over the target gets a buffer beside its driver
+# that takes every load; the marks are lifted for the edit and set again, on
+# the new net too. Nets that a kept cell drives are left as they are, so
+# that each check carry keeps its own driver.
+set target [expr {$::env(GROUTE_SLEW_LIMIT_NS) * (1.0 - $::env(GROUTE_SLEW_MARGIN) / 100.0)}]
+proc sta_pin {term} {
+    return [get_pins -quiet "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+}
+set kept_edits {}
+foreach net [$block getNets] {
+    if {![$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver ""
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { set driver $term } else { lappend loads $term }
+    }
+    if {$driver eq "" || [[$driver getInst] isDoNotTouch] || ![llength $loads]} continue
+    set over 0
+    foreach term [concat [list $driver] $loads] {
+        set pin [sta_pin $term]
+        if {$pin eq ""} { error "no timing pin for [[$term getInst] getName]/[[$term getMTerm] getName]" }
+        if {[get_property $pin slew_max] > $target} { set over 1 }
+    }
+    if {$over} { lappend kept_edits [list $net $driver $loads] }
+}
+# The edits come before the incremental route, as in the stock flow: inside
+# it, each buffer's parasitics were routed at once and the route stopped on
+# the congestion (GRT-0232, then EST-0104). The detailed placer is set up on
+# the legal placement first, since the resizer legalizes a buffer that it is
+# given a place for, and stopped on an empty placer grid (SIGFPE in
+# pointOffMacro).
+detailed_placement
+set kept_buffered 0
+foreach edit $kept_edits {
+    lassign $edit net driver loads
+    set kept_cells {}
+    foreach term $loads {
+        if {[[$term getInst] isDoNotTouch]} {
+            [$term getInst] setDoNotTouch 0
+            lappend kept_cells [$term getInst]
+        }
+    }
+    $net setDoNotTouch 0
+    lassign [[$driver getInst] getLocation] x y
+    incr kept_buffered
+    set pins [lmap term $loads {sta_pin $term}]
+    insert_buffer -buffer_cell $::env(GROUTE_KEPT_BUFFER) -net [get_nets -of_objects [sta_pin $driver]] -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name kept_slew_$kept_buffered -net_name kept_slew_$kept_buffered
+    foreach inst $kept_cells {
+        $inst setDoNotTouch 1
+    }
+    $net setDoNotTouch 1
+    [[lindex $loads 0] getNet] setDoNotTouch 1
+}
+puts "kept nets over $target ns with a buffer beside their driver: $kept_buffered"
+
+# The resizer on the rest, with the margins of the repair after the tree
+# (flow/scripts/cts.tcl); then the new and moved cells are legalized and
+# their nets routed
+repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN) -cap_margin $::env(GROUTE_CAP_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_groute_congestion_repair.rpt
+estimate_parasitics -global_routing
+set misses_repaired [electrical_misses]
+set repaired_slack [sta::worst_slack_cmd max]
+puts [format "slew or capacitance misses on global-route parasitics: %d before the repair, %d after; setup %.3f ns before, %.3f ns after" \
+    $misses_routed $misses_repaired [expr {$routed_slack * 1e9}] [expr {$repaired_slack * 1e9}]]
 
 set summary [open $reports/7_groute_overflow.txt w]
 puts $summary "input $input, clocks [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
 puts $summary "wire length $wire_length um, worst setup slack [format %.3f [expr {$routed_slack * 1e9}]] ns"
 puts $summary [join $layer_table \n]
 puts $summary "overflow $overflow"
+puts $summary [format "repair: %d kept nets buffered at their driver; slew or capacitance misses %d before, %d after; setup %.3f ns after" \
+    $kept_buffered $misses_routed $misses_repaired [expr {$repaired_slack * 1e9}]]
 close $summary
 
 # Antennas

@@ -1,0 +1,319 @@
+# Slew and capacitance ECO on the antenna-clean route, at the slow corner.
+# A trial that the chain to the final database does not take: on the route
+# of commit a6f5d74 its rerouted nets detoured round the macros and the
+# misses rose from 425 to 577 (runs/closure_c.rst). The global-route stage
+# repairs slew and capacitance instead.
+#
+# After the last ECO, 415 pins were over the slew limit at ss_100C_1v60 on
+# the extracted route (runs/closure_b.rst). Two kinds of net carry them:
+# - long nets of the placement repair's buffers whose routes detour round the
+#   macros and the SRAM pin rows (a buf_16 net of 1,130 um between its pins
+#   was routed over 2,002 um, 1,468 of them on met1 and met2);
+# - accumulator addends of 250 to 470 um driven by o22ai_4 and o21ai_4 gates,
+#   whose two-transistor pull-up gives 1.1 to 1.6 ns at the driver.
+# The resizer's own repair judges nets by Steiner trees of global-route
+# estimates, which miss the detours, and its buffers routed badly here once
+# (flow/scripts/eco.tcl). This stage reads each net's real route instead: a
+# plan (flow/scripts/plan_slew.py) splits long routes at their middle,
+# upsizes buffer drivers, and puts a buffer beside other drivers. Each round
+# routes the changed nets and extracts again; rerouted nets can break the
+# antenna rule, so antennas are repaired before the database is written.
+
+source flow/scripts/load.tcl
+source flow/scripts/net_names.tcl
+read_checkpoint $::env(ECO_INPUT)
+set corner $::env(ECO_CORNER)
+read_views $corner
+set block [ord::get_db_block]
+set reports $build/reports
+set name $::env(ECO_NAME)
+rename_clashing_nets
+set_thread_count $::env(ROUTE_THREADS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock met3-$::env(MAX_ROUTING_LAYER)
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+set_wire_estimates
+
+# Extracted parasitics, with the rules that sign-off takes for the corner,
+# from a session of its own; the SDC is read again once they are in
+proc extract {checkpoint} {
+    global corner name
+    set spef $::env(BUILD_DIR)/reports/${name}_$checkpoint.spef
+    exec env EXTRACT_INPUT=$checkpoint EXTRACT_CORNER=$corner EXTRACT_SPEF=$spef \
+        openroad -no_init -no_splash -exit flow/scripts/extract.tcl >@ stdout 2>@ stderr
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc flow/constraints/$::env(ECO_MODE).sdc
+    set_propagated_clock [all_clocks]
+}
+
+proc electrical_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# The nets with a pin over the slew target (the SDC's limit less the
+# margin) or over its capacitance limit, with their pins, for the plan.
+# Clock nets and nets of ports are left out and counted.
+proc write_slew_nets {file target} {
+    global block
+    array unset ::slew_net
+    array unset ::slew_pin
+    set_max_transition $target [current_design]
+    set report [file rootname $file].rpt
+    report_check_types -max_slew -max_capacitance -violators -digits 3 > $report
+    set over {}
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin]} {
+            dict set over $pin 1
+        } elseif {[string match *VIOLATED* $line]} {
+            error "slew ECO: unparsed report line: $line"
+        }
+    }
+    close $stream
+    set out [open $file w]
+    set seen {}
+    set index 0
+    set skipped_clock 0
+    set skipped_port 0
+    foreach pin_name [dict keys $over] {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            # a port over its limit: the port's buffer is the flow's own
+            incr skipped_port
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        set net_name [get_full_name $net]
+        if {[dict exists $seen $net_name]} continue
+        dict set seen $net_name 1
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] eq "CLOCK" || [llength [get_ports -quiet -of_objects $net]]} {
+            if {[$db_net getSigType] eq "CLOCK"} { incr skipped_clock } else { incr skipped_port }
+            continue
+        }
+        set clock_loads 0
+        foreach term [$db_net getITerms] {
+            if {[[$term getMTerm] getSigType] eq "CLOCK"} { incr clock_loads }
+        }
+        if {$clock_loads} {
+            incr skipped_clock
+            continue
+        }
+        incr index
+        set ::slew_net($index) $net
+        puts $out [join [list N $index [$db_net getName]] \t]
+        set k 0
+        foreach pin [get_pins -of_objects $net] {
+            set term [sta::sta_to_db_pin $pin]
+            lassign [$term getAvgXY] ok x y
+            if {!$ok} {
+                lassign [[$term getInst] getLocation] x y
+            }
+            set box [$term getBBox]
+            set role [expr {[get_property $pin direction] eq "output" ? "driver" : "load"}]
+            set ::slew_pin($index,$k) $pin
+            puts $out [join [list P $index $k $role [[[$term getInst] getMaster] getName] $x $y \
+                [format %.4f [get_property $pin slew_max]] [dict exists $over [get_full_name $pin]] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t]
+            incr k
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            puts $out [join [list M [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t]
+        }
+    }
+    close $out
+    puts "slew ECO: $index nets over $target ns or a capacitance limit; left out: $skipped_clock clock nets, $skipped_port port nets"
+    return $index
+}
+
+# The plan's edits
+proc eco_slew_resize {index master} {
+    foreach {key pin} [array get ::slew_pin $index,*] {
+        if {[get_property $pin direction] eq "output"} {
+            replace_cell [get_cells -of_objects $pin] $master
+            return
+        }
+    }
+    error "slew ECO: no driver on net $index"
+}
+
+# The kept checker cells and the nets into them (flow/scripts/floorplan.tcl,
+# flow/scripts/place.tcl) refuse a buffer: their marks are lifted for the
+# edit and set again after it, on the new net too. The cells stay as they
+# are; only their input comes from the new buffer.
+proc eco_slew_buffer {index cell x y pins} {
+    global round
+    set loads [lmap k $pins {set ::slew_pin($index,$k)}]
+    set db_net [sta::sta_to_db_net $::slew_net($index)]
+    set kept [$db_net isDoNotTouch]
+    $db_net setDoNotTouch 0
+    set kept_cells {}
+    foreach load $loads {
+        set inst [[sta::sta_to_db_pin $load] getInst]
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend kept_cells $inst
+        }
+    }
+    insert_buffer -buffer_cell $cell -net $::slew_net($index) -load_pins $loads -location [list $x $y] \
+        -buffer_name eco_slew_${round}_$index -net_name eco_slew_${round}_$index
+    foreach inst $kept_cells {
+        $inst setDoNotTouch 1
+    }
+    if {$kept} {
+        $db_net setDoNotTouch 1
+        foreach load $loads {
+            [[sta::sta_to_db_pin $load] getNet] setDoNotTouch 1
+        }
+    }
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach term [$net getITerms] {
+        lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+
+extract $::env(ECO_INPUT)
+set before [expr {[sta::worst_slack_cmd max] * 1e9}]
+set misses_before [electrical_misses]
+puts [format "setup at %s before the ECO: %.3f ns, %d slew or capacitance misses" $corner $before $misses_before]
+set limit $::env(ECO_SLEW_LIMIT_NS)
+set target [expr {$limit * (1.0 - $::env(ECO_SLEW_MARGIN))}]
+set log {}
+set input $::env(ECO_INPUT)
+
+for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
+    set nets_file $reports/${name}_round${round}_nets.tsv
+    if {[write_slew_nets $nets_file $target] == 0} break
+    set def $reports/${name}_round${round}.def
+    write_def $def
+    set plan $reports/${name}_round${round}_plan.tcl
+    set summary [exec python3 flow/scripts/plan_slew.py $def $nets_file $plan --target $target \
+        --split-um $::env(ECO_SLEW_SPLIT_UM) --buffer $::env(ECO_SLEW_BUFFER) --dbu [$block getDbUnitsPerMicron]]
+    puts $summary
+    file delete $def
+
+    # Where each cell stands and what each net connects before the edits,
+    # so that only the nets of new, moved or resized cells, and nets that
+    # gained or lost pins, lose their wires
+    set places {}
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    }
+    set connections {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set connections [$net getName] [net_pins $net]
+        }
+    }
+    remove_fillers
+    global_route -start_incremental
+    source $plan
+
+    # Only new and resized cells move (flow/scripts/eco.tcl)
+    set locked {}
+    foreach inst [$block getInsts] {
+        set inst_name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $inst_name]
+                && [dict get $places $inst_name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set changed {}
+    foreach inst [$block getInsts] {
+        set inst_name [$inst getName]
+        if {[dict exists $places $inst_name] && [dict get $places $inst_name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        set net_name [$net getName]
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $changed $net_name]} continue
+        if {![dict exists $connections $net_name] || [dict get $connections $net_name] ne [net_pins $net]} {
+            dict set changed $net_name $net
+        }
+    }
+    dict for {net_name net} $changed {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "slew ECO round $round: [dict size $changed] nets to route again"
+    global_route -end_incremental -allow_congestion
+    detailed_route -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
+        -output_drc $reports/${name}_drc.rpt -verbose 1
+    global_connect
+    set input ${name}_round$round
+    write_checkpoint $input
+    extract $input
+    set slack [expr {[sta::worst_slack_cmd max] * 1e9}]
+    set misses [electrical_misses]
+    lappend log [format "round %d: %s; setup %.3f ns, %d slew or capacitance misses" $round $summary $slack $misses]
+    puts [lindex $log end]
+}
+
+# Antennas on the rerouted nets; the checker's nets are kept, and the repair
+# stops on a kept net, so their mark is lifted while it runs
+set kept_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend kept_nets $net
+    }
+}
+set antennas [check_antennas]
+for {set antenna_round 1} {$antenna_round <= $::env(ANTENNA_ROUNDS_ROUTED) && $antennas > 0} {incr antenna_round} {
+    repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
+    global_connect
+    detailed_route -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
+        -output_drc $reports/${name}_drc.rpt -verbose 1
+    set antennas [check_antennas]
+}
+foreach net $kept_nets {
+    $net setDoNotTouch 1
+}
+puts "slew ECO: $antennas nets over the antenna ratio after the route"
+if {$antennas > 0} { error "$antennas nets over the antenna ratio after the slew ECO" }
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_checkpoint $name
+extract $name
+set after [expr {[sta::worst_slack_cmd max] * 1e9}]
+set misses_after [electrical_misses]
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 > $reports/${name}_paths_after.txt
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $reports/${name}_electrical_after.rpt
+
+# The stage is kept only if it lowered the misses and left setup met, or no
+# worse than it found it; otherwise its input passes on unchanged
+set kept ""
+if {$misses_after >= $misses_before || ($after < 0 && $after < $before - 0.001)} {
+    file rename -force $::env(BUILD_DIR)/$name.odb $::env(BUILD_DIR)/${name}_dropped.odb
+    file copy -force $::env(BUILD_DIR)/$::env(ECO_INPUT).odb $::env(BUILD_DIR)/$name.odb
+    file mtime $::env(BUILD_DIR)/$name.odb [clock seconds]
+    set kept "; the ECO was dropped, so the stage passes $::env(ECO_INPUT) on unchanged"
+    puts "slew ECO dropped: setup $after ns and $misses_after misses after it, $before ns and $misses_before before"
+}
+set record [open $reports/$name.txt w]
+puts $record [format "%s mode, setup at %s: %.3f ns before, %.3f ns after; slew or capacitance misses %d before, %d after%s" \
+    $::env(ECO_MODE) $corner $before $after $misses_before $misses_after $kept]
+foreach line $log {
+    puts $record $line
+}
+close $record
+puts [format "setup at %s after the ECO: %.3f ns, %d slew or capacitance misses" $corner $after $misses_after]

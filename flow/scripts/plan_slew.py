@@ -1,0 +1,344 @@
+#!/usr/bin/env python3
+"""Plan of the slew ECO (flow/scripts/eco_slew.tcl) on a routed database.
+
+Input: the nets over the slew target or a capacitance limit, as the ECO
+session writes them (one N line per net, then a P line per pin, and M lines
+for the macros' outlines), and a DEF of the same database, whose routes give
+each net's real wire from its driver to each load.
+
+Each net gets one edit a round:
+- split: where the routed wire from the driver to the farthest load over the
+  target is longer than --split-um, a buffer at the middle of that wire,
+  outside the macros, drives the loads beyond that point; where the route
+  is more than --detour times the straight distance (a detour round the
+  macros), the buffer goes to the middle of the straight L-shaped path;
+- resize: else, where the driver is a buffer or an inverter with a larger
+  size, the next size up that the plan names;
+- buffer at the driver: else a buffer beside the driver takes every load
+  (complex gates at their largest size, flip-flops, latches, macro outputs).
+
+Output: a Tcl file of eco_slew_resize and eco_slew_buffer calls, which the ECO
+session defines, and a summary on stdout.
+"""
+import argparse
+import heapq
+import re
+import sys
+from collections import defaultdict
+
+LIB = 'sky130_fd_sc_hd__'
+# Next size up for drivers of the same function
+UPSIZE = {
+    'buf_1': 'buf_4', 'buf_2': 'buf_6', 'buf_4': 'buf_8', 'buf_6': 'buf_12',
+    'buf_8': 'buf_16', 'buf_12': 'buf_16',
+    'clkbuf_1': 'clkbuf_4', 'clkbuf_2': 'clkbuf_8', 'clkbuf_4': 'clkbuf_8', 'clkbuf_8': 'clkbuf_16',
+    'inv_1': 'inv_4', 'inv_2': 'inv_6', 'inv_4': 'inv_8', 'inv_6': 'inv_12', 'inv_8': 'inv_16',
+    'inv_12': 'inv_16',
+}
+VIA_LAYERS = {'L1M1': ('li1', 'met1'), 'M1M2': ('met1', 'met2'), 'M2M3': ('met2', 'met3'),
+              'M3M4': ('met3', 'met4'), 'M4M5': ('met4', 'met5')}
+
+
+def unescape(name):
+    return name.replace('\\', '')
+
+
+def read_nets(path):
+    nets, macros = {}, []
+    with open(path) as f:
+        for line in f:
+            fields = line.rstrip('\n').split('\t')
+            if fields[0] == 'N':
+                nets[int(fields[1])] = {'name': fields[2], 'pins': []}
+            elif fields[0] == 'P':
+                idx, pin, role, master, x, y, slew, over = fields[1:9]
+                nets[int(idx)]['pins'].append({
+                    'index': int(pin), 'role': role, 'master': master,
+                    'x': int(x), 'y': int(y), 'slew': float(slew), 'over': over == '1',
+                    'box': tuple(int(v) for v in fields[9:13])})
+            elif fields[0] == 'M':
+                macros.append(tuple(int(v) for v in fields[2:6]))
+            else:
+                raise ValueError('unparsed line in %s: %r' % (path, line))
+    return nets, macros
+
+
+def read_routes(path, wanted):
+    """Segments and vias of the wanted nets (names without escapes)."""
+    routes = {}
+    point = re.compile(r'\( (\S+) (\S+)(?: \S+)? \)')
+    with open(path) as f:
+        for line in f:
+            if line.startswith('NETS '):
+                break
+        current = None
+        for line in f:
+            if line.startswith('END NETS'):
+                break
+            text = line.strip()
+            if text.startswith('- '):
+                name = unescape(text.split()[1])
+                current = name if name in wanted else None
+                if current:
+                    routes[current] = {'segs': [], 'vias': []}
+                continue
+            if current is None:
+                continue
+            m = re.match(r'(?:\+ ROUTED|NEW) (\S+) (.*)', text)
+            if not m:
+                continue
+            layer, rest = m.group(1), m.group(2)
+            rest = rest.split(' RECT ')[0]
+            xy, px, py = [], None, None
+            for x, y in point.findall(rest):
+                x = px if x == '*' else int(x)
+                y = py if y == '*' else int(y)
+                xy.append((x, y))
+                px, py = x, y
+            for a, b in zip(xy, xy[1:]):
+                routes[current]['segs'].append((layer, a, b))
+            if len(xy) == 1:
+                routes[current]['segs'].append((layer, xy[0], xy[0]))
+            tail = rest.rsplit(')', 1)[-1].strip().rstrip(';').strip()
+            if tail and xy:
+                via = VIA_LAYERS.get(tail[:4])
+                if via is None:
+                    raise ValueError('via of unknown layers in net %s: %s' % (current, tail))
+                routes[current]['vias'].append((via, xy[-1]))
+    return routes
+
+
+def build_graph(route):
+    """Undirected graph of (layer, x, y) nodes; edges are wire (length in dbu) or via (0)."""
+    nodes_on = defaultdict(set)
+    for layer, a, b in route['segs']:
+        nodes_on[layer].update((a, b))
+    for (low, high), p in route['vias']:
+        nodes_on[low].add(p)
+        nodes_on[high].add(p)
+    graph = defaultdict(dict)
+
+    def link(u, v, w):
+        if u == v:
+            graph[u]
+            return
+        if v not in graph[u] or graph[u][v] > w:
+            graph[u][v] = w
+            graph[v][u] = w
+    for layer, a, b in route['segs']:
+        if a == b:
+            graph[(layer,) + a]
+            continue
+        horizontal = a[1] == b[1]
+        lo, hi = sorted((a, b))
+        if horizontal:
+            inner = sorted(p for p in nodes_on[layer] if p[1] == a[1] and lo[0] <= p[0] <= hi[0])
+        else:
+            inner = sorted(p for p in nodes_on[layer] if p[0] == a[0] and lo[1] <= p[1] <= hi[1])
+        for p, q in zip(inner, inner[1:]):
+            link((layer,) + p, (layer,) + q, abs(q[0] - p[0]) + abs(q[1] - p[1]))
+    for (low, high), p in route['vias']:
+        link((low,) + p, (high,) + p, 0)
+    return graph
+
+
+def nearest(graph, x, y):
+    return min((n for n in graph if n[0] != 'pin'), key=lambda n: abs(n[1] - x) + abs(n[2] - y))
+
+
+def add_pins(graph, pins, reach, grow):
+    """A node for each pin, joined to every route node on the pin's shapes (its
+    box grown by grow), or else to the nearest one within reach: a route may
+    reach a pin in several pieces that only the pin's own shape joins (a long
+    li1 pin, an antenna diode). Returns the pins off the route."""
+    off = []
+    route_nodes = [n for n in graph if n[0] != 'pin']
+    for p in pins:
+        x0, y0, x1, y1 = p['box']
+        on = [n for n in route_nodes if x0 - grow <= n[1] <= x1 + grow and y0 - grow <= n[2] <= y1 + grow]
+        if not on:
+            n = nearest(graph, p['x'], p['y'])
+            if abs(n[1] - p['x']) + abs(n[2] - p['y']) > reach:
+                off.append(p)
+                continue
+            on = [n]
+        node = ('pin', p['index'], p['x'], p['y'])
+        for n in on:
+            graph[node][n] = 0
+            graph[n][node] = 0
+    return off
+
+
+def shortest(graph, source):
+    dist, parent = {source: 0}, {source: None}
+    heap = [(0, source)]
+    while heap:
+        d, u = heapq.heappop(heap)
+        if d > dist[u]:
+            continue
+        for v, w in graph[u].items():
+            if d + w < dist.get(v, float('inf')):
+                dist[v] = d + w
+                parent[v] = u
+                heapq.heappush(heap, (d + w, v))
+    return dist, parent
+
+
+def inside(macros, x, y, keep):
+    return any(x0 - keep <= x <= x1 + keep and y0 - keep <= y <= y1 + keep for x0, y0, x1, y1 in macros)
+
+
+def split_point(path, dist, total, macros, keep, step):
+    """Point on the path nearest the middle, between 30% and 70% of it, outside the macros.
+    Returns (x, y, index of the edge's far node in path) or None."""
+    best = None
+    for i in range(1, len(path)):
+        u, v = path[i - 1], path[i]
+        du, dv = dist[u], dist[v]
+        if dv <= du:
+            continue
+        n = max(1, int((dv - du) / step))
+        for k in range(n + 1):
+            t = k / n
+            d = du + t * (dv - du)
+            if not 0.3 * total <= d <= 0.7 * total:
+                continue
+            x = u[1] + t * (v[1] - u[1])
+            y = u[2] + t * (v[2] - u[2])
+            if inside(macros, x, y, keep):
+                continue
+            score = abs(d - total / 2)
+            if best is None or score < best[0]:
+                best = (score, int(x), int(y), i)
+    return best[1:] if best else None
+
+
+def l_point(start, end, macros, keep, step):
+    """Point nearest the middle of either L-shaped path from start to end,
+    between 30% and 70% of it, outside the macros, or None."""
+    (x0, y0), (x1, y1) = start, end
+    total = abs(x1 - x0) + abs(y1 - y0)
+    best = None
+    for corner in ((x1, y0), (x0, y1)):
+        legs = [((x0, y0), corner), (corner, (x1, y1))]
+        done = 0
+        for (ax, ay), (bx, by) in legs:
+            length = abs(bx - ax) + abs(by - ay)
+            n = max(1, int(length / step))
+            for k in range(n + 1):
+                t = k / n
+                d = done + t * length
+                if not 0.3 * total <= d <= 0.7 * total:
+                    continue
+                x, y = ax + t * (bx - ax), ay + t * (by - ay)
+                if inside(macros, x, y, keep):
+                    continue
+                score = abs(d - total / 2)
+                if best is None or score < best[0]:
+                    best = (score, int(x), int(y))
+            done += length
+    return best[1:] if best else None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split('\n')[0])
+    parser.add_argument('def_file')
+    parser.add_argument('nets_file')
+    parser.add_argument('plan')
+    parser.add_argument('--target', type=float, required=True, help='slew target in ns')
+    parser.add_argument('--split-um', type=float, required=True)
+    parser.add_argument('--buffer', required=True, help='buffer cell for splits and drivers')
+    parser.add_argument('--dbu', type=int, default=1000)
+    parser.add_argument('--macro-keep-um', type=float, default=5.0)
+    parser.add_argument('--detour', type=float, default=1.5,
+                        help='route over straight length above which the split follows the straight path')
+    parser.add_argument('--pin-reach-um', type=float, default=25.0,
+                        help='farthest a pin may lie from its net\'s route')
+    args = parser.parse_args()
+
+    nets, macros = read_nets(args.nets_file)
+    routes = read_routes(args.def_file, {unescape(n['name']) for n in nets.values()})
+    dbu = args.dbu
+    keep = args.macro_keep_um * dbu
+    counts = defaultdict(int)
+    lines = ['# Generated by flow/scripts/plan_slew.py from %s and %s' % (args.nets_file, args.def_file)]
+    for idx in sorted(nets):
+        net = nets[idx]
+        drivers = [p for p in net['pins'] if p['role'] == 'driver']
+        loads = [p for p in net['pins'] if p['role'] == 'load']
+        if len(drivers) != 1 or not loads:
+            counts['skipped: not one driver'] += 1
+            lines.append('# %s: skipped, %d drivers and %d loads' % (net['name'], len(drivers), len(loads)))
+            continue
+        driver = drivers[0]
+        over = [p for p in loads if p['over']]
+        cell = driver['master'][len(LIB):] if driver['master'].startswith(LIB) else None
+        route = routes.get(unescape(net['name']))
+        far_um = 0.0
+        plan = None
+        if route and route['segs']:
+            graph = build_graph(route)
+            off = add_pins(graph, net['pins'], args.pin_reach_um * dbu, int(0.3 * dbu))
+            ends = None
+            if not off:
+                dist, parent = shortest(graph, ('pin', driver['index'], driver['x'], driver['y']))
+                ends = {p['index']: ('pin', p['index'], p['x'], p['y']) for p in loads}
+                if any(node not in dist for node in ends.values()):
+                    ends = None
+            if ends is None:
+                counts['route not read: pins off the route'] += 1
+                lines.append('# %s: pins off its route, no split' % net['name'])
+            elif over:
+                target = max(over, key=lambda p: dist[ends[p['index']]])
+                far = dist[ends[target['index']]]
+                far_um = far / dbu
+                if far_um >= args.split_um:
+                    path = []
+                    node = ends[target['index']]
+                    while node is not None:
+                        path.append(node)
+                        node = parent[node]
+                    path.reverse()
+                    point = split_point(path, dist, far, macros, keep, dbu)
+                    if point:
+                        x, y, i = point
+                        cut = path[i]
+                        # A route that detours round the macros is not
+                        # followed: the buffer goes to the middle of the
+                        # straight path to the farthest load, and the loads
+                        # beyond the route's middle go to it
+                        straight = abs(target['x'] - driver['x']) + abs(target['y'] - driver['y'])
+                        if far > args.detour * straight:
+                            point = l_point((driver['x'], driver['y']), (target['x'], target['y']), macros, keep, dbu)
+                            if point:
+                                x, y = point
+                                counts['split on the straight path (detour)'] += 1
+                        below = []
+                        for p in loads:
+                            node = ends[p['index']]
+                            while node is not None and node != cut:
+                                node = parent[node]
+                            if node == cut:
+                                below.append(p['index'])
+                        plan = ('split', x, y, below)
+        if plan is None and cell in UPSIZE:
+            plan = ('resize', LIB + UPSIZE[cell])
+        if plan is None:
+            plan = ('driver', driver['x'], driver['y'], [p['index'] for p in loads])
+        kind = plan[0]
+        counts[kind] += 1
+        if kind == 'resize':
+            lines.append('eco_slew_resize %d %s ;# %s: %s, %.0f um to its farthest load over' % (
+                idx, plan[1], net['name'], driver['master'], far_um))
+        else:
+            x, y, pins = plan[1:]
+            lines.append('eco_slew_buffer %d %s %.3f %.3f {%s} ;# %s %s: %s, %.0f um to its farthest load over' % (
+                idx, args.buffer, x / dbu, y / dbu, ' '.join(str(p) for p in pins), kind, net['name'],
+                driver['master'], far_um))
+    with open(args.plan, 'w') as f:
+        f.write('\n'.join(lines) + '\n')
+    print('slew plan: %d nets; %s' % (len(nets), ', '.join('%s %d' % kv for kv in sorted(counts.items()))))
+
+
+if __name__ == '__main__':
+    sys.exit(main())
