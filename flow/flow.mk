@@ -51,12 +51,15 @@ build/views/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
 	rm $@.body
 
 # 1 Synthesis
-build/a/stamps/synth: $(RTL_FILES) flow/synth.tcl $(ABC_SCRIPT) $(MACRO_LIBS) FORCE
+# Two processes: the second reads the first's generic netlist and maps it on
+# one thread, so that every run gives the same netlist (flow/synth.tcl)
+build/a/stamps/synth: $(RTL_FILES) flow/synth.tcl flow/synth_map.tcl $(ABC_SCRIPT) $(MACRO_LIBS) FORCE
 	$(call stamp,SYNTH_LIB ABC_DELAY_PS SYNTH_UNITS SYNTH_DONT_USE TIE_CELL)
 
 build/a/1_synth.v: build/a/stamps/synth
 	@mkdir -p build/a/logs
 	BUILD_DIR=build/a yosys -c flow/synth.tcl > build/a/logs/1_synth.log 2>&1 || { tail -20 build/a/logs/1_synth.log; exit 1; }
+	YOSYS_MAX_THREADS=1 BUILD_DIR=build/a yosys -c flow/synth_map.tcl > build/a/logs/1_synth_map.log 2>&1 || { tail -20 build/a/logs/1_synth_map.log; exit 1; }
 	@cat build/a/synth_cells.txt
 
 # 2 Scan replacement and outline
