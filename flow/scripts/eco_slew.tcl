@@ -351,25 +351,37 @@ for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
 
 puts "slew ECO: $antennas nets over the antenna ratio after the route"
 if {$antennas > 0} { error "$antennas nets over the antenna ratio after the slew ECO" }
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-write_checkpoint $name
-extract $name
-set after [expr {[sta::worst_slack_cmd max] * 1e9}]
-set misses_after [electrical_misses]
-report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 > $reports/${name}_paths_after.txt
-report_check_types -max_slew -max_capacitance -violators -digits 3 > $reports/${name}_electrical_after.rpt
 
 # The stage is kept only if it lowered the misses and left setup met, or no
-# worse than it found it; otherwise its input passes on unchanged
+# worse than it found it; otherwise its input passes on unchanged. The
+# decision reads the last round's extraction, since fill adds no wire, and a
+# dropped result is neither filled nor checked: on the rebuild of
+# runs/closure_e.rst an antenna diode abutted a tie cell after the first round, and
+# check_placement stopped the stage on the padding (DPL-0033) of a result
+# that setup (-0.361 ns) would have dropped anyway.
 set kept ""
+if {$log eq ""} {
+    set after $before
+    set misses_after $misses_before
+} else {
+    set after $slack
+    set misses_after $misses
+}
 if {$misses_after >= $misses_before || ($after < 0 && $after < $before - 0.001)} {
-    file rename -force $::env(BUILD_DIR)/$name.odb $::env(BUILD_DIR)/${name}_dropped.odb
     file copy -force $::env(BUILD_DIR)/$::env(ECO_INPUT).odb $::env(BUILD_DIR)/$name.odb
     file mtime $::env(BUILD_DIR)/$name.odb [clock seconds]
     set kept "; the ECO was dropped, so the stage passes $::env(ECO_INPUT) on unchanged"
     puts "slew ECO dropped: setup $after ns and $misses_after misses after it, $before ns and $misses_before before"
+} else {
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    write_checkpoint $name
+    extract $name
+    set after [expr {[sta::worst_slack_cmd max] * 1e9}]
+    set misses_after [electrical_misses]
+    report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 > $reports/${name}_paths_after.txt
+    report_check_types -max_slew -max_capacitance -violators -digits 3 > $reports/${name}_electrical_after.rpt
 }
 set record [open $reports/$name.txt w]
 puts $record [format "%s mode, setup at %s: %.3f ns before, %.3f ns after; slew or capacitance misses %d before, %d after%s" \
