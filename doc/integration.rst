@@ -37,11 +37,13 @@ four copies must receive the same phase of ``clk_lite_en``.
 The specification holds the insertion delay from the ``clk`` pin to every
 register and macro clock pin within 3.5 ns, and the skew within 0.7 ns, at
 every sign-off corner, so that the sibling despreaders can be balanced
-against one another. On the signed-off final database of revision A
-(``runs/closure_d.rst``, extracted with the sign-off rules) the insertion
-delay is 3.431 ns at ss_100C_1v60, 1.937 ns at tt_025C_1v80 and 1.278 ns at
-ff_n40C_1v95, with 0.437, 0.247 and 0.159 ns of skew. The margin at the
-slow corner is 0.069 ns, and a later change to the tree or to an ECO
+against one another. On the final database of revision A's rebuild from an
+empty build folder (``runs/closure_e.rst``, extracted with the sign-off
+rules) the insertion delay is 3.418 ns at ss_100C_1v60, 1.944 ns at
+tt_025C_1v80 and 1.284 ns at ff_n40C_1v95, with 0.408, 0.246 and 0.152 ns
+of skew; the earlier signed-off pass (``runs/closure_d.rst``) read 3.431,
+1.937 and 1.278 ns. The margin at the slow corner is 0.082 ns, and a later
+change to the tree or to an ECO
 stage must be read again before the top balances against it. The clock
 leaves the pin through an inverting trunk (``clkinv_16``, with a buffer at
 a trunk end where the sense would arrive inverted), so the trunk's nets

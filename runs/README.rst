@@ -251,6 +251,35 @@ otherwise; area is the standard-cell area without fill.
      - 84
      - 0
      - 412,916
+   * - :doc:`closure_c` (whole run)
+     - 481399f
+     - sign-off
+     - +0.061
+     - 0
+     - +0.0085 (shift, ff)
+     - 84
+     - 0
+     - 422,510
+   * - :doc:`closure_d` (whole run, signed off; stages up to the last ECO
+       from ``481399f``)
+     - 46bea1b
+     - sign-off
+     - +0.0455
+     - 0
+     - +0.052 (shift, ff)
+     - 84
+     - 0
+     - 423,121
+   * - :doc:`closure_e` (rebuild from an empty folder, repeatable
+       synthesis; electrical failed)
+     - 5d3fb10, 991815d
+     - sign-off
+     - +0.083
+     - 0
+     - +0.056 (shift, ff)
+     - 47
+     - 0
+     - 424,176
    * - :doc:`clock_tree_trial`
      - 7fbdb7c
      - trial tree
