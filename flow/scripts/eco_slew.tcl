@@ -241,6 +241,7 @@ proc repair_route_antennas {} {
     for {set antenna_round 1} {$antenna_round <= $::env(ANTENNA_ROUNDS_ROUTED) && $antennas > 0} {incr antenna_round} {
         repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
         global_connect
+        legalize_diodes
         detailed_route -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
             -output_drc $reports/${name}_drc.rpt -verbose 1
         set antennas [check_antennas]
@@ -249,6 +250,48 @@ proc repair_route_antennas {} {
         $net setDoNotTouch 1
     }
     return $antennas
+}
+
+# The antenna repair places its diodes without the tie cells' padding: on
+# the rebuild of runs/closure_e.rst a diode of the first round abutted a
+# conb_1 and the placement check failed (DPL-0033). Where the check fails
+# after a repair, the diodes alone are legalized again, every other cell
+# locked, and the nets of the diodes that moved lose their wires, which the
+# detailed route that follows makes again.
+proc legalize_diodes {} {
+    global block
+    if {![catch {check_placement} message]} {
+        return
+    }
+    puts "slew ECO: placement check failed after the antenna repair, so the diodes are legalized again: $message"
+    set places {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [$inst getLocation]
+        if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] ne $::env(DIODE_CELL)} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[dict get $places [$inst getName]] eq [$inst getLocation]} continue
+        incr moved
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    puts "slew ECO: $moved diodes moved"
+    check_placement
 }
 
 proc net_pins {net} {
@@ -347,6 +390,12 @@ for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
     set misses [electrical_misses]
     lappend log [format "round %d: %s; setup %.3f ns, %d slew or capacitance misses" $round $summary $slack $misses]
     puts [lindex $log end]
+    # The rounds plan on the target, below the limit, so that one round
+    # takes the pins near the limit too; once none is over the limit itself
+    # the stage stops, since each further round costs a route and may cost
+    # setup (on the rebuild of runs/closure_e.rst a third round, after a
+    # second with none over, took setup from -0.183 to -0.361 ns).
+    if {$misses == 0} break
 }
 
 puts "slew ECO: $antennas nets over the antenna ratio after the route"
