@@ -37,12 +37,13 @@ four copies must receive the same phase of ``clk_lite_en``.
 The specification holds the insertion delay from the ``clk`` pin to every
 register and macro clock pin within 3.5 ns, and the skew within 0.7 ns, at
 every sign-off corner, so that the sibling despreaders can be balanced
-against one another. On the final database of revision A's rebuild from an
-empty build folder (``runs/closure_e.rst``, extracted with the sign-off
-rules) the insertion delay is 3.418 ns at ss_100C_1v60, 1.944 ns at
-tt_025C_1v80 and 1.284 ns at ff_n40C_1v95, with 0.408, 0.246 and 0.152 ns
-of skew; the earlier signed-off pass (``runs/closure_d.rst``) read 3.431,
-1.937 and 1.278 ns. The margin at the slow corner is 0.082 ns, and a later
+against one another. On the signed-off final database of revision A
+(``runs/closure_f.rst``, the rebuild from an empty build folder with the
+slew ECO of commit ``6a5c32b``, extracted with the sign-off rules) the
+insertion delay is 3.405 ns at ss_100C_1v60, 1.937 ns at tt_025C_1v80 and
+1.281 ns at ff_n40C_1v95, with 0.402, 0.243 and 0.153 ns of skew; the same
+route before the slew ECO (``runs/closure_e.rst``) read 3.418, 1.944 and
+1.284 ns. The margin at the slow corner is 0.095 ns, and a later
 change to the tree or to an ECO
 stage must be read again before the top balances against it. The clock
 leaves the pin through an inverting trunk (``clkinv_16``, with a buffer at

@@ -280,6 +280,16 @@ otherwise; area is the standard-cell area without fill.
      - 47
      - 0
      - 424,176
+   * - :doc:`closure_f` (the rebuild's route with the slew ECO of
+       ``6a5c32b``; signed off)
+     - 6a5c32b
+     - sign-off
+     - +0.086
+     - 0
+     - +0.052 (shift, ff)
+     - 47
+     - 0
+     - 424,562
    * - :doc:`clock_tree_trial`
      - 7fbdb7c
      - trial tree
