@@ -11,9 +11,11 @@ Diagnosis
 
 The input of the slew ECO, ``8_5_eco_last.odb`` of the rebuild, was read
 again with its extraction at ss_100C_1v60 (own STA, ``report_checks
--through`` each net of the plan's first round). The round-1 nets carry 8.6
-to 23 ns of setup slack, but two: ``net14701`` and ``net14703``, the scan
-input nets from ``scan_in[7]`` and its neighbour, with 0.745 and 0.740 ns::
+-through`` nine of the 20 nets of the plan's first round: seven of its ten
+splits and the two buffers beside a buf_16 driver; the other eleven were
+not read). Seven of the nine carry 6.7 to 23 ns of setup slack; the two
+others, ``net14701`` and ``net14703``, the scan input nets from
+``scan_in[7]`` and its neighbour, have 0.745 and 0.740 ns::
 
     scan_in[7] (in)                                   13.306
     wire14736/X (sky130_fd_sc_hd__buf_16)   0.269 pF  13.608
