@@ -156,5 +156,17 @@ What was not done
   the west edge (at x = 4 and 10 um) over about 2,000 um of detour; its
   path has 8.8 ns of setup slack, so it was left. The congestion of the
   channels between SRAMs that makes such detours is not addressed.
+* The global route of this run (the rebuild's, ``runs/closure_e.rst``)
+  overflows by 47, and the detailed route cleared it. Read from
+  ``build/a/reports/7_groute_congestion.rpt``: all 40 congested cells are
+  vertical, 35 in the row of 6.9 um cells at y = 979.8 to 986.7 um along
+  the north edge of ``sample_buffer.buffer_5`` (x = 1,600 to 2,091 um), and
+  5 in the row at y = 434.7 to 441.6 um along the north edge of
+  ``buffer_0`` (x = 455 to 655 um). ``buffer_5`` stands in R0, so its north
+  edge carries port 1 (``dout1``, ``addr1`` on met4), and that edge cuts
+  1.74 um into its cell row, whose vertical capacity reads 0 there; the
+  macro script aligns only port 0 edges to the router's cells (0.8 um in).
+  Aligning the port 1 edge of ``buffer_5`` too is the lead; it moves a
+  macro, so it needs a run from the macro stage, which was not started.
 * Checkpoints of rounds from earlier runs (``8_6_eco_slew_round3.odb`` and
   ``round4``) stay in the build folder; the stage does not delete them.
