@@ -141,9 +141,10 @@ The run above reused the rebuild's databases up to the last ECO. To show
 that the committed files make the same result, a clean clone of
 ``6a5c32b`` runs ``make signoff`` from an empty build folder, started
 02:31 UTC. Its netlist (``1_synth.v`` ``7c2ec3e6``) and global route
-(``7_groute.odb`` ``65c20287``) are byte-equal to the rebuild's; its
-detailed route was still running at 03:26 UTC, when this record was first
-written, and its outcome is not part of this record yet.
+(``7_groute.odb`` ``65c20287``) are byte-equal to the rebuild's, and so is
+its detailed route at twelve threads (``8_route.odb`` ``5591d905``, done at
+03:55 UTC), which had not been run twice before. Its later stages were
+still running when this was written.
 
 What was not done
 -----------------
