@@ -167,7 +167,14 @@ What was not done
   edge carries port 1 (``dout1``, ``addr1`` on met4), and that edge cuts
   1.74 um into its cell row, whose vertical capacity reads 0 there; the
   macro script aligns only port 0 edges to the router's cells (0.8 um in).
-  Aligning the port 1 edge of ``buffer_5`` too is the lead; it moves a
-  macro, so it needs a run from the macro stage, which was not started.
+  With a height of 416.54 um (2.54 um over a multiple of 6.9), both edges
+  cannot cut 0.8 um. One trial was run to global route in a scratch clone
+  of ``a3e921e``, with ``buffer_5`` moved 0.47 um down after the grid shift
+  so that both edges cut 1.27 um (a local edit of the macro script, not
+  committed): overflow 48 (met2 25, met3 22, met4 1), 22 of its 24 cells
+  still in the row along the north edge, setup at global route -1.587 ns
+  against -1.385. The depth of the cut is not the cause alone; what fills
+  those cells (the port 1 pins on met4 and the SRAM's own met4 shapes) was
+  not read.
 * Checkpoints of rounds from earlier runs (``8_6_eco_slew_round3.odb`` and
   ``round4``) stay in the build folder; the stage does not delete them.
