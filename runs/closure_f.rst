@@ -169,7 +169,7 @@ What was not done
   macro script aligns only port 0 edges to the router's cells (0.8 um in).
   With a height of 416.54 um (2.54 um over a multiple of 6.9), both edges
   cannot cut 0.8 um. One trial was run to global route in a scratch clone
-  of ``a3e921e``, with ``buffer_5`` moved 0.47 um down after the grid shift
+  of ``8f0cb82``, with ``buffer_5`` moved 0.47 um down after the grid shift
   so that both edges cut 1.27 um (a local edit of the macro script, not
   committed): overflow 48 (met2 25, met3 22, met4 1), 22 of its 24 cells
   still in the row along the north edge, setup at global route -1.587 ns
