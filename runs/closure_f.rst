@@ -139,12 +139,42 @@ Repeat from a clean clone
 
 The run above reused the rebuild's databases up to the last ECO. To show
 that the committed files make the same result, a clean clone of
-``6a5c32b`` runs ``make signoff`` from an empty build folder, started
-02:31 UTC. Its netlist (``1_synth.v`` ``7c2ec3e6``) and global route
-(``7_groute.odb`` ``65c20287``) are byte-equal to the rebuild's, and so is
-its detailed route at twelve threads (``8_route.odb`` ``5591d905``, done at
-03:55 UTC), which had not been run twice before. Its later stages were
-still running when this was written.
+``6a5c32b`` ran ``make signoff`` from an empty build folder, from about
+02:26 UTC (final database at 05:41, sign-off and the project's scripts
+done at 05:57, beside other runs on the machine). Against the signed-off
+build folder, by MD5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Clean clone and signed-off build
+   * - ``1_synth.v``
+     - ``7c2ec3e6``, equal
+   * - ``7_groute.odb``
+     - ``65c20287``, equal
+   * - ``8_route.odb`` (detailed route at twelve threads)
+     - ``5591d905``, equal
+   * - ``8_1_eco_setup.odb`` to ``8_4_antenna.odb``
+     - equal, each
+   * - ``8_5_eco_last.odb``, ``8_6_eco_slew.odb``, ``8_7_eco_hold_fast.odb``
+     - ``4030ccba``, ``c9e2e747``, ``f320c0a9``, equal
+   * - ``final.odb``, ``final.v``
+     - ``f320c0a9``, ``1f40dcc2``, equal
+   * - ``final.gds``
+     - the bytes differ; klayout's ``LayoutDiff`` reads the two layouts
+       as identical (480 cells each). Which bytes differ was not read.
+
+Its sign-off on ``6a5c32b`` read ``SIGNOFF FAIL despreader-a (not signed
+off): 28 passed; failed: electrical`` for the one reason of the first run
+above (the electrical row was still on that commit's pending list), with
+the same figures: setup +0.08591 ns, hold +0.052436 ns, cell area
+424,562 um2, wire 2,390,324 um, 114.71 mW, IR drop 0.412%, clock slew
+132.2 ps; the project's scripts printed the same lines as above.
+The same clone, brought to ``44b4bfb`` (``git pull``; make rebuilt no
+stage, since no flow file had changed), ran ``make signoff`` again and read
+``SIGNOFF PASS despreader-a: 29 passed; not applicable: lock, frozen,
+rebuilt, levels, faults``.
 
 What was not done
 -----------------
