@@ -184,7 +184,7 @@ What was not done
   route longer than the net it replaced. Two rounds sufficed here; nothing
   bounds that in general.
 * The din0[13] net of ``buffer_0`` now runs through two split buffers on
-  the west edge (at x = 4 and 10 um) over about 2,000 um of detour; its
+  the west edge (planned at x = 4 and 10 um) over about 2,000 um of detour; its
   path has 8.8 ns of setup slack, so it was left. The congestion of the
   channels between SRAMs that makes such detours is not addressed.
 * The global route of this run (the rebuild's, ``runs/closure_e.rst``)
