@@ -78,3 +78,11 @@ output_ns = [0.0, 6.7]
 [[goal]]
 figure = "bench_burst_cycles"
 max = 12500
+
+# Outline at about 40% starting utilization (standard-cell area of the scan
+# netlist at the floorplan over the core that the macros leave): 315,204 um2
+# of cells and 2,373,194 um2 of macros give a 2,177.6 x 1,451.7 um core at
+# 1.5:1 and a 3,305,190 um2 die with its 20 um margin; the bound allows 38%
+[[goal]]
+figure = "die_area_um2"
+max = 3350000

@@ -51,6 +51,11 @@ if {![llength $layer_table]} {
 }
 set overflow [lindex $layer_table end end]
 regexp {Total wirelength: (\d+) um} $route_log -> wire_length
+
+# The route before its repair, kept on request for a look at the demand
+if {[info exists ::env(GROUTE_KEEP_ROUTE)] && $::env(GROUTE_KEEP_ROUTE)} {
+    write_checkpoint 7_0_route
+}
 estimate_parasitics -global_routing
 set routed_slack [sta::worst_slack_cmd max]
 
