@@ -40,17 +40,32 @@ accuracy:
 # The README's test command
 ci: function flow_ci early checker xcheck accuracy
 
-# Sign-off: revision A (or B, with REVISION=b) from a clean checkout to GDS
-# and its views, the command in both modes at every corner, then the
-# project's own scripts on the routed design. Every item runs, and the target
-# fails if any failed. Revision B's netlist and chains are revision A's.
-.PHONY: signoff own_checks power_sources
+# Sign-off of both revisions from a clean checkout: revision A through its
+# scan stage, whose stitched netlist revision B takes, then both layouts to
+# GDS and their views side by side, then on each revision the command in both
+# modes at every corner and the project's own scripts. Revision B's frozen
+# items and abstract are judged against revision A's. Every item runs, and
+# the target fails if any failed. signoff_revision does one revision
+# (REVISION=a or b) whose layout is built.
+.PHONY: signoff signoff_revision own_checks power_sources
+signoff:
+	$(MAKE) REVISION=a BUILD_DIR=build/a build/a/5_1_scan.v
+	@mkdir -p build/a/logs build/b/logs
+	status=0; \
+	$(MAKE) REVISION=a BUILD_DIR=build/a gds handoff > build/a/logs/make_layout.log 2>&1 & layout_a=$$!; \
+	$(MAKE) REVISION=b BUILD_DIR=build/b gds handoff > build/b/logs/make_layout.log 2>&1 & layout_b=$$!; \
+	wait $$layout_a || { status=1; tail -20 build/a/logs/make_layout.log; }; \
+	wait $$layout_b || { status=1; tail -20 build/b/logs/make_layout.log; }; \
+	$(MAKE) REVISION=a BUILD_DIR=build/a signoff_revision || status=1; \
+	$(MAKE) REVISION=b BUILD_DIR=build/b signoff_revision || status=1; \
+	exit $$status
+
 # The feed points of the sign-off configuration follow the power grid's
 # straps, which move with the outline; the sign-off target checks them
 power_sources: $(BUILD_DIR)/3_pdn.odb
 	ODB=$< $(OPENROAD) scripts/power_sources.tcl
 
-signoff: gds handoff
+signoff_revision: gds handoff
 	ODB=$(BUILD_DIR)/final.odb CHECK=1 $(OPENROAD) scripts/power_sources.tcl
 	signoff run signoff/despreader.toml -D revision=$(REVISION) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log; \
 		status=$${PIPESTATUS[0]}; $(MAKE) own_checks || status=1; exit $$status

@@ -18,7 +18,9 @@ export GROUTE_KEPT_BUFFER := sky130_fd_sc_hd__buf_8
 # one round after 25, so the repair is left to the rounds after the detailed
 # route (ANTENNA_ROUNDS) until the congestion is lower.
 export ANTENNA_ITERATIONS := 0
-export ROUTE_THREADS := 12
+# Both revisions route side by side in make signoff, so each takes about half
+# the machine. The route repeats exactly only at one thread count.
+export ROUTE_THREADS := 7
 # The detailed route runs to the router's own limit of rounds and stops
 # early once it is clean. At the former placement density of 0.62 it stalled
 # (10,927 markers after five rounds at 30%, 11,769 after seven at 40%; see

@@ -1,0 +1,1 @@
+# Revision A: nothing beyond the common configuration
