@@ -146,6 +146,52 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {$x + [lindex $moves 0]}] [expr {$y + [lindex $moves 1]}]
 }
 
+# Clearance from the met5 straps
+# The grid's met4 straps end at a macro's halo (2 um, flow/scripts/pdn.tcl)
+# and the macro's own rails at its edge. Where such an end falls inside a met5
+# strap, the two overlap by less than a via and get none (PDN-0110), as at
+# B5's north edge in revision A's outline at 26%. A macro with such an edge
+# moves up or down by the least that clears every one of its edges.
+set strap_width [ord::microns_to_dbu $::env(STRAP_WIDTH)]
+set strap_step [ord::microns_to_dbu [expr {$::env(STRAP_MET5_PITCH) / 2.0}]]
+set strap_first [expr {[$core yMin] + [ord::microns_to_dbu $::env(STRAP_MET5_OFFSET)] - $strap_width / 2}]
+set strap_margin [ord::microns_to_dbu 0.3]
+set pdn_halo [ord::microns_to_dbu 2.0]
+proc in_strap {y} {
+    global strap_width strap_step strap_first strap_margin
+    set phase [expr {($y - $strap_first + $strap_margin) % $strap_step}]
+    return [expr {$phase < $strap_width + 2 * $strap_margin}]
+}
+proc strap_clash {y_min y_max} {
+    global pdn_halo
+    foreach y [list $y_min $y_max [expr {$y_min - $pdn_halo}] [expr {$y_max + $pdn_halo}]] {
+        if {[in_strap $y]} { return 1 }
+    }
+    return 0
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set found ""
+    for {set step 0} {$step <= 1000 && $found eq ""} {incr step} {
+        foreach move [list [expr {5 * $step}] [expr {-5 * $step}]] {
+            set y_min [expr {[$box yMin] + $move}]
+            set y_max [expr {[$box yMax] + $move}]
+            if {$y_min < [$core yMin] || $y_max > [$core yMax]} continue
+            if {![strap_clash $y_min $y_max]} {
+                set found $move
+                break
+            }
+        }
+    }
+    if {$found eq ""} { error "[$inst getName]: no place within 5 um clears the met5 straps" }
+    if {$found != 0} {
+        lassign [$inst getLocation] x y
+        $inst setLocation $x [expr {$y + $found}]
+        puts [format "%s moved %.3f um clear of the met5 straps" [$inst getName] [ord::dbu_to_microns $found]]
+    }
+}
+
 foreach west [list $west_south $west_north $west_band] {
     if {$west - $core_left < 14.0 && $west != $core_left} {
         error "a macro row leaves [expr {$west - $core_left}] um of rows at the west edge"
