@@ -157,10 +157,14 @@ set strap_step [ord::microns_to_dbu [expr {$::env(STRAP_MET5_PITCH) / 2.0}]]
 set strap_first [expr {[$core yMin] + [ord::microns_to_dbu $::env(STRAP_MET5_OFFSET)] - $strap_width / 2}]
 set strap_margin [ord::microns_to_dbu 0.3]
 set pdn_halo [ord::microns_to_dbu 2.0]
+source $build/outline.tcl
+set strap_count [expr {2 * (int(floor(($outline(core_top_b) - $core_bottom - $::env(STRAP_MET5_OFFSET) \
+    - $::env(STRAP_MET5_PITCH) / 2.0 - $::env(STRAP_WIDTH)) / $::env(STRAP_MET5_PITCH))) + 1)}]
 proc in_strap {y} {
-    global strap_width strap_step strap_first strap_margin
-    set phase [expr {($y - $strap_first + $strap_margin) % $strap_step}]
-    return [expr {$phase < $strap_width + 2 * $strap_margin}]
+    global strap_width strap_step strap_first strap_margin strap_count
+    set offset [expr {$y - $strap_first + $strap_margin}]
+    if {$offset < 0 || $offset / $strap_step >= $strap_count} { return 0 }
+    return [expr {$offset % $strap_step < $strap_width + 2 * $strap_margin}]
 }
 proc strap_clash {y_min y_max} {
     global pdn_halo
