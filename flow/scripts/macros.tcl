@@ -147,11 +147,12 @@ foreach inst [$block getInsts] {
 }
 
 # Clearance from the met5 straps
-# The grid's met4 straps end at a macro's halo (2 um, flow/scripts/pdn.tcl)
-# and the macro's own rails at its edge. Where such an end falls inside a met5
-# strap, the two overlap by less than a via and get none (PDN-0110), as at
-# B5's north edge in revision A's outline at 26%. A macro with such an edge
-# moves up or down by the least that clears every one of its edges.
+# The grid's met4 straps end at a macro's halo (2 um, flow/scripts/pdn.tcl),
+# and the macro's met4 supply rails end 1.36 and 4.76 um inside its edges.
+# Where such an end falls inside a met5 strap, the two overlap by less than a
+# via and get none (PDN-0110), as at B5's north edge and F1's rails in
+# revision A's outline at 26%. A macro with such an end moves up or down by
+# the least that clears every one of its ends.
 set strap_width [ord::microns_to_dbu $::env(STRAP_WIDTH)]
 set strap_step [ord::microns_to_dbu [expr {$::env(STRAP_MET5_PITCH) / 2.0}]]
 set strap_first [expr {[$core yMin] + [ord::microns_to_dbu $::env(STRAP_MET5_OFFSET)] - $strap_width / 2}]
@@ -166,12 +167,22 @@ proc in_strap {y} {
     if {$offset < 0 || $offset / $strap_step >= $strap_count} { return 0 }
     return [expr {$offset % $strap_step < $strap_width + 2 * $strap_margin}]
 }
-proc strap_clash {y_min y_max} {
+proc supply_ends {inst y_min y_max} {
     global pdn_halo
-    foreach y [list $y_min $y_max [expr {$y_min - $pdn_halo}] [expr {$y_max + $pdn_halo}]] {
-        if {[in_strap $y]} { return 1 }
+    set ends [list [expr {$y_min - $pdn_halo}] [expr {$y_max + $pdn_halo}]]
+    set mirrored [expr {[$inst getOrient] in {MX R180}}]
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[[$shape getTechLayer] getName] ne "met4"} continue
+                foreach end [list [$shape yMin] [$shape yMax]] {
+                    lappend ends [expr {$mirrored ? $y_max - $end : $y_min + $end}]
+                }
+            }
+        }
     }
-    return 0
+    return $ends
 }
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -182,7 +193,11 @@ foreach inst [$block getInsts] {
             set y_min [expr {[$box yMin] + $move}]
             set y_max [expr {[$box yMax] + $move}]
             if {$y_min < [$core yMin] || $y_max > [$core yMax]} continue
-            if {![strap_clash $y_min $y_max]} {
+            set clash 0
+            foreach y [supply_ends $inst $y_min $y_max] {
+                if {[in_strap $y]} { set clash 1 }
+            }
+            if {!$clash} {
                 set found $move
                 break
             }
