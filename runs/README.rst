@@ -317,6 +317,16 @@ otherwise; area is the standard-cell area without fill.
      - 152
      -
      - 371,067 (placement)
+   * - :doc:`route_demand` (demand by net class of revision A at 40% and
+       revision B at 30%, read from their global routes)
+     - 4acc1ee, 421bcd7
+     - global route, read only
+     -
+     -
+     -
+     - 1,637, 8,775
+     -
+     -
    * - :doc:`clock_tree_trial`
      - 7fbdb7c
      - trial tree
