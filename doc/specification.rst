@@ -121,26 +121,35 @@ every input.
 compare-and-update loop of one cycle; a later bin replaces it only when
 strictly larger, so ties go to the lowest bin. With ``a = Mag[m*-1]``,
 ``b = Mag[m*]`` and ``c = Mag[m*+1]`` (indices modulo 256), ``den = 2b - a - c``
-and ``num = c - a``, the fine offset in sixteenths of a bin is ``q = 0`` if
-``den = 0``, else ``q = sign(num) min(8, floor((16|num| + den) / (2 den)))``.
-The estimate is ``e = 16 m_s + q`` with ``m_s = m*`` for ``m* < 128`` and
+and ``num = c - a``, the fine offset in 32nds of a bin is ``q = 0`` if
+``den = 0``, else ``q = sign(num) min(16, floor((32|num| + den) / (2 den)))``.
+The estimate is ``e = 32 m_s + q`` with ``m_s = m*`` for ``m* < 128`` and
 ``m* - 256`` otherwise.
 
-*Rate result.* ``e_r`` from the first FFT is the rate in units of 2^-16 cycle
+We resolve the fine offset to a 32nd of a bin because a rate error of one
+16th of a bin (2^-16 cycle per sub-block squared) already leaves about 20
+degrees at the end of the payload, the whole of the limit under Accuracy. In
+16ths, a fit that is a little more than half a step off rounds to a whole
+step. This happens at an exact half-bin rate of ``+-1784 x 2^-16`` with the
+last preamble sub-block at half a cycle, where the fit reads 7.43 16ths
+instead of 8, so the rate came out 2^-16 off and left 20.9 degrees. In 32nds
+the same fit rounds to 15 and leaves 8.3 degrees.
+
+*Rate result.* ``e_r`` from the first FFT is the rate in units of 2^-17 cycle
 per sub-block squared. The rate range is ``|r| <= 1792 x 2^-16`` (seven
 eighths of the lag's unambiguous range); outside it the rate aliases.
 
 *Dechirp.* ``D[k] = rot(P[k], theta_k, shift 14)`` for ``k = 0 .. 31`` with
-``theta_0 = 0``, ``phi_0 = e_r x 2^15``, ``theta_(k+1) = theta_k + phi_k`` and
-``phi_(k+1) = phi_k + e_r x 2^16``, so that ``theta_k = e_r k^2 2^15``. The
+``theta_0 = 0``, ``phi_0 = e_r x 2^14``, ``theta_(k+1) = theta_k + phi_k`` and
+``phi_(k+1) = phi_k + e_r x 2^15``, so that ``theta_k = e_r k^2 2^14``. The
 values are normalized as the lag products, to 2^9 (``s = max(0, bitlen(M) -
 9)``), written to ``F0`` at ``rev8(k)``, transformed and searched as before.
 
 *Doppler result.* ``e_f`` from the second FFT is the frequency at the centre
-of sub-block 0 (sample 31) in units of 2^-12 cycle per sub-block. The record
+of sub-block 0 (sample 31) in units of 2^-13 cycle per sub-block. The record
 refers it to the first preamble chip:
 
-``R_rec = 16 e_r`` and ``F_rec = 2^14 e_f - 496 e_r`` (both in 2^-32 units).
+``R_rec = 8 e_r`` and ``F_rec = 2^13 e_f - 248 e_r`` (both in 2^-32 units).
 
 The correction is ``31 R_rec``, because sub-block 0 holds the samples
 ``n' = 0, 2, .. 62`` and its phase is that of sample 31.

@@ -15,6 +15,7 @@ import despreader_model as model  # noqa: E402
 SUBBLOCK_SAMPLES = 2 * model.SUBBLOCK_CHIPS
 RATE_LIMIT = 1792 * 2.0 ** -16
 RATE_BIN = 16 * 2.0 ** -16
+RATE_UNIT = RATE_BIN / model.FRACTION_STEPS
 DOPPLER_LIMIT = 0.4
 NYQUIST = 0.5
 
@@ -99,7 +100,7 @@ def run_burst(offset, doppler, rate, amplitude, noise, seed, registers, n_hyp, r
     # the record refers the Doppler to sample d*, one sample late when d* = d + 1
     return {
         "code_offset": code_offset,
-        "rate_error": abs(rate_estimate * 2.0 ** -16 - rate * SUBBLOCK_SAMPLES ** 2),
+        "rate_error": abs(rate_estimate * RATE_UNIT - rate * SUBBLOCK_SAMPLES ** 2),
         "doppler_error": abs(model.to_signed(doppler_word, 32) * 2.0 ** -32
                              - (doppler + rate * (code_offset - offset))),
         "phase": float(np.max(np.abs(phase))),
@@ -126,7 +127,7 @@ def main():
     arguments = parser.parse_args()
 
     start = time.time()
-    rate_error = 16 if arguments.bad_rate else 0
+    rate_error = model.FRACTION_STEPS if arguments.bad_rate else 0
     registers = model.Registers(*model.TEST_PRE_CODE, model.TEST_SPREAD_CODE)
     held = model.Registers(*model.TEST_PRE_CODE, model.TEST_SPREAD_CODE, track=0x00)
 

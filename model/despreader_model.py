@@ -29,9 +29,14 @@ TEST_PRE_CODE = (0xE2F28C20, 0x7EACDDA4)
 TEST_SPREAD_CODE = 0x06B7
 MASK32 = 0xFFFFFFFF
 
+# The fine offset is found in 32nds of a bin, so e_r counts 2^-17 and e_f
+# 2^-13. In 16ths the rate's rounding alone could leave a whole 2^-16, which is
+# the specification's 20 degrees of payload phase.
+FRACTION_STEPS = 32
+
 # e_f is the Doppler at sample 31 of the preamble, so the Doppler at the first
-# chip is lower by 31 R_rec = 31 x 16 e_r.
-DOPPLER_REFERENCE_FACTOR = 31 * 16
+# chip is lower by 31 R_rec = 31 x 8 e_r.
+DOPPLER_REFERENCE_FACTOR = 31 * 8
 
 COSINE = [math.floor(16384 * math.cos(2 * math.pi * p / 1024) + 0.5) for p in range(1024)]
 SINE = [math.floor(16384 * math.sin(2 * math.pi * p / 1024) + 0.5) for p in range(1024)]
@@ -243,13 +248,14 @@ def peak_search(spectrum):
     right = magnitudes[(best + 1) % FFT_POINTS]
     denominator = 2 * centre - left - right
     numerator = right - left
+    half = FRACTION_STEPS // 2
     if denominator == 0:
         fraction = 0
     else:
-        step = min(8, (16 * abs(numerator) + denominator) // (2 * denominator))
+        step = min(half, (FRACTION_STEPS * abs(numerator) + denominator) // (2 * denominator))
         fraction = step if numerator > 0 else -step if numerator < 0 else 0
     signed_bin = best if best < FFT_POINTS // 2 else best - FFT_POINTS
-    return Peak(magnitudes, best, left, centre, right, fraction, 16 * signed_bin + fraction)
+    return Peak(magnitudes, best, left, centre, right, fraction, FRACTION_STEPS * signed_bin + fraction)
 
 
 @dataclass
@@ -275,11 +281,11 @@ def rate_transform(correlations):
 def dechirp_phases(rate_estimate):
     phases = []
     theta = 0
-    step = (rate_estimate << 15) & MASK32
+    step = (rate_estimate << 14) & MASK32
     for _ in range(SUBBLOCKS):
         phases.append(theta)
         theta = (theta + step) & MASK32
-        step = (step + (rate_estimate << 16)) & MASK32
+        step = (step + (rate_estimate << 15)) & MASK32
     return phases
 
 
@@ -292,11 +298,11 @@ def doppler_transform(correlations, rate_estimate):
 
 
 def record_rate(rate_estimate):
-    return (16 * rate_estimate) & MASK32
+    return (8 * rate_estimate) & MASK32
 
 
 def record_doppler(doppler_estimate, rate_estimate):
-    return ((doppler_estimate << 14) - DOPPLER_REFERENCE_FACTOR * rate_estimate) & MASK32
+    return ((doppler_estimate << 13) - DOPPLER_REFERENCE_FACTOR * rate_estimate) & MASK32
 
 
 # Re-despreader

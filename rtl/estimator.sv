@@ -118,9 +118,9 @@ module estimator (
     logic [9:0]         phase_index;
     logic signed [15:0] cosine;
     logic signed [15:0] sine;
-    logic [16:0]        theta;
-    logic [16:0]        phi;
-    logic [16:0]        phi_step;
+    logic [17:0]        theta;
+    logic [17:0]        phi;
+    logic [17:0]        phi_step;
 
     logic [31:0]        early_correlation;
     logic               multiplier_load;
@@ -151,9 +151,9 @@ module estimator (
     logic [31:0]        write_word;
 
     logic               peak_done;
-    logic signed [12:0] peak_estimate;
-    logic signed [12:0] rate_estimate;
-    logic signed [12:0] frequency_estimate;
+    logic signed [13:0] peak_estimate;
+    logic signed [13:0] rate_estimate;
+    logic signed [13:0] frequency_estimate;
 
     logic signed [17:0] rate_multiple;
     logic [31:0]        doppler_minuend;
@@ -331,12 +331,13 @@ module estimator (
     end
 
     // rotation phases
-    assign phi_step = 17'(rate_estimate) << 1;
+    // theta counts 2^14, so theta_k = e_r k^2, and starts at 2^21 to round the table index
+    assign phi_step = 18'(rate_estimate) << 1;
 
     always_ff @(posedge clk) begin
         if ((phase == RANGE || phase == LOAD) && step == 9'd0) begin
-            theta <= 17'd64;
-            phi <= 17'(rate_estimate);
+            theta <= 18'd128;
+            phi <= 18'(rate_estimate);
         end else if (read_kind_0 == DECHIRP_CORRELATION) begin
             theta <= theta + phi;
             phi <= phi + phi_step;
@@ -347,7 +348,7 @@ module estimator (
         if (read_kind_0 == LOWER_INPUT) begin
             phase_index <= twiddle_index(pass, read_index_0[6:0]);
         end else if (read_kind_0 == DECHIRP_CORRELATION) begin
-            phase_index <= theta[16:7];
+            phase_index <= theta[17:8];
         end
     end
 
@@ -577,11 +578,12 @@ module estimator (
         end
     end
 
-    // record values R_rec = 16 e_r and F_rec = 2^14 e_f - 496 e_r
-    // The factor 496 = 31 x 16 refers the Doppler from sample 31 back to the
-    // first chip. F_rec is added in two 16-bit halves.
-    assign doppler_minuend = 32'(frequency_estimate) << 14;
-    assign doppler_subtrahend = 32'(rate_multiple) << 4;
+    // record values R_rec = 8 e_r and F_rec = 2^13 e_f - 248 e_r
+    // The estimates count 32nds of a bin. The factor 248 = 31 x 8 refers the
+    // Doppler from sample 31 back to the first chip. 31 e_r stays within 18
+    // bits, since |e_r| <= 4,112. F_rec is added in two 16-bit halves.
+    assign doppler_minuend = 32'(frequency_estimate) << 13;
+    assign doppler_subtrahend = 32'(rate_multiple) << 3;
     assign doppler_low = {1'b0, doppler_minuend[15:0]} + {1'b0, ~doppler_subtrahend[15:0]} + 17'd1;
 
     always_ff @(posedge clk) begin
@@ -602,7 +604,7 @@ module estimator (
         end else if (phase == RESULT && step == RESULT_LAST) begin
             done <= 1'b1;
             doppler <= {doppler_minuend[31:16] + ~doppler_subtrahend[31:16] + 16'(doppler_carry), doppler_low_part};
-            rate <= 32'(rate_estimate) << 4;
+            rate <= 32'(rate_estimate) << 3;
         end
     end
 

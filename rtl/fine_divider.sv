@@ -1,9 +1,9 @@
 // Fine offset q of a spectral peak from its magnitude b and its neighbours a and c
 //
 // We form s = a + c, num = c - a and den = 2b - s, then the dividend
-// 16 |num| + den by adding or subtracting 16 num, and find
-// floor((16 |num| + den) / (2 den)) by restoring division from bit 3 down. The
-// quotient never exceeds 8 because b is the maximum. Each operation takes three
+// 32 |num| + den by adding or subtracting 32 num, and find
+// floor((32 |num| + den) / (2 den)) by restoring division from bit 4 down. The
+// quotient never exceeds 16 because b is the maximum. Each operation takes three
 // cycles, one to select the operands and one for each half of a 38-bit
 // addition. The inputs must hold while the divider is busy.
 module fine_divider (
@@ -14,23 +14,23 @@ module fine_divider (
     input  logic       [31:0] centre,
     input  logic       [31:0] right,
     output logic              done,
-    output logic signed [4:0] fraction
+    output logic signed [5:0] fraction
 );
 
-    localparam logic [2:0] OUTER = 3'd0;
-    localparam logic [2:0] NUMERATOR = 3'd1;
-    localparam logic [2:0] DENOMINATOR = 3'd2;
-    localparam logic [2:0] DIVIDEND = 3'd3;
-    localparam logic [2:0] LAST_STEP = 3'd7;
+    localparam logic [3:0] OUTER = 4'd0;
+    localparam logic [3:0] NUMERATOR = 4'd1;
+    localparam logic [3:0] DENOMINATOR = 4'd2;
+    localparam logic [3:0] DIVIDEND = 4'd3;
+    localparam logic [3:0] LAST_STEP = 4'd8;
 
     localparam logic [1:0] SELECT = 2'd0;
     localparam logic [1:0] LOW = 2'd1;
     localparam logic [1:0] HIGH = 2'd2;
 
     logic               busy;
-    logic [2:0]         operation;
+    logic [3:0]         operation;
     logic [1:0]         stage;
-    logic [1:0]         bit_index;
+    logic [2:0]         bit_index;
 
     logic [37:0]        select_a;
     logic [37:0]        select_b;
@@ -48,15 +48,17 @@ module fine_divider (
     logic [37:0]        denominator;
     logic [37:0]        remainder;
     logic               negative;
-    logic [3:0]         quotient;
+    logic [4:0]         quotient;
 
-    // division steps 4 to 7 find quotient bits 3 to 0
-    assign bit_index = ~operation[1:0];
+    // Division steps 4 to 8 find quotient bits 4 to 0. The fifth bit gives q in
+    // 32nds of a bin: in 16ths the rate's rounding alone could leave a whole
+    // 2^-16, which is the specification's 20 degrees of payload phase.
+    assign bit_index = 3'(LAST_STEP - operation);
 
     // operand selection
     always_comb begin
         select_a = remainder;
-        select_b = denominator << (3'(bit_index) + 3'd1);
+        select_b = denominator << (4'(bit_index) + 4'd1);
         select_subtract = 1'b1;
         case (operation)
             OUTER: begin
@@ -74,7 +76,7 @@ module fine_divider (
             end
             DIVIDEND: begin
                 select_a = denominator;
-                select_b = numerator << 4;
+                select_b = numerator << 5;
                 select_subtract = negative;
             end
             default: begin
@@ -130,7 +132,7 @@ module fine_divider (
                     end
                     default: begin
                         stage <= SELECT;
-                        operation <= operation + 3'd1;
+                        operation <= operation + 4'd1;
                         if (operation == LAST_STEP) begin
                             busy <= 1'b0;
                             done <= 1'b1;
@@ -144,7 +146,7 @@ module fine_divider (
     // results
     always_ff @(posedge clk) begin
         if (start) begin
-            quotient <= 4'd0;
+            quotient <= 5'd0;
         end else if (busy && stage == HIGH) begin
             case (operation)
                 OUTER: begin

@@ -4,7 +4,7 @@
 // maximum only when strictly larger, so ties go to the lowest bin, and this
 // compare-and-update loop must stay within one cycle. The neighbours of the
 // maximum are caught as they pass, and bins 255 and 0 supply them at the ends.
-// The fine divider then gives q, and the estimate is 16 m_s + q.
+// The fine divider then gives q in 32nds of a bin, and the estimate is 32 m_s + q.
 module peak_search (
     input  logic               clk,
     input  logic               rst_n,
@@ -12,7 +12,7 @@ module peak_search (
     input  logic               magnitude_valid,
     input  logic        [31:0] magnitude,
     output logic               done,
-    output logic signed [12:0] estimate
+    output logic signed [13:0] estimate
 );
 
     logic        [7:0]  bin;
@@ -28,7 +28,7 @@ module peak_search (
     logic        [31:0] left_wrapped;
     logic        [31:0] right_wrapped;
     logic               fraction_done;
-    logic signed [4:0]  fraction;
+    logic signed [5:0]  fraction;
 
     // bin count
     always_ff @(posedge clk) begin
@@ -92,7 +92,7 @@ module peak_search (
 
     always_ff @(posedge clk) begin
         if (fraction_done) begin
-            estimate <= $signed({best_bin, 4'd0}) + 13'(fraction);
+            estimate <= $signed({best_bin, 5'd0}) + 14'(fraction);
         end
     end
 
