@@ -2,6 +2,7 @@
 """Write the testbench cases in tests/cases from the reference model."""
 
 import argparse
+import math
 import pathlib
 import sys
 from dataclasses import dataclass
@@ -56,6 +57,17 @@ def cases(n_hyp):
     ]
 
 
+def command_line_case(arguments, names):
+    """One case from --burst options, e.g. an exact rate and Doppler at the range edges."""
+    if arguments.case in names:
+        sys.exit(f"{arguments.case} is one of the generator's own cases")
+    if not arguments.burst:
+        sys.exit("--case needs at least one --burst")
+    bursts = [BurstSpec(offset, doppler, rate, arguments.amplitude, arguments.noise, arguments.seed + number)
+              for number, (offset, doppler, rate) in enumerate(arguments.burst)]
+    return Case(arguments.case, arguments.track, 0, bursts)
+
+
 def build_burst(spec, registers, burst_number, n_hyp):
     code = model.preamble_code(registers.pre_code0, registers.pre_code1)
     spread = model.spreading_code(registers.spread_code)
@@ -97,12 +109,24 @@ def main():
     parser = argparse.ArgumentParser(description="Write tests/cases from the reference model.")
     parser.add_argument("--n-hyp", type=int, default=model.DEFAULT_N_HYP)
     parser.add_argument("--output", default=str(pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"))
+    parser.add_argument("--case", help="write only this case, built from the --burst options")
+    parser.add_argument("--burst", type=float, nargs=3, action="append", metavar=("OFFSET", "DOPPLER", "RATE"),
+                        help="code offset in half chips, Doppler of sub-block 0 in cycles per sub-block, "
+                             "rate in units of 2^-16 cycle per sub-block squared")
+    parser.add_argument("--amplitude", type=float, default=20.0 * math.sqrt(2.0),
+                        help="complex signal amplitude of --burst, 20 per component unless given")
+    parser.add_argument("--noise", type=float, default=0.0, help="noise RMS per component of --burst")
+    parser.add_argument("--seed", type=int, default=701, help="seed of the first --burst")
+    parser.add_argument("--track", type=lambda text: int(text, 0), default=model.TRACK_RESET)
     arguments = parser.parse_args()
 
     output = pathlib.Path(arguments.output)
     output.mkdir(parents=True, exist_ok=True)
     problems = []
-    for case in cases(arguments.n_hyp):
+    selected = cases(arguments.n_hyp)
+    if arguments.case:
+        selected = [command_line_case(arguments, [case.name for case in selected])]
+    for case in selected:
         registers = model.Registers(*model.TEST_PRE_CODE, model.TEST_SPREAD_CODE, case.track, case.threshold)
         beats = []
         packets = []
