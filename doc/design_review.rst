@@ -126,14 +126,12 @@ Later cases
        to half a bin, which leaves about six turns of phase across the
        payload.
      - Fixed. Lag products over 16 sub-blocks give 16 times the resolution,
-       within a stated rate range, and both peaks are interpolated to a
-       sixteenth of a bin. One corner of the range is still open: at
-       ``+-1784 x 2^-16``, with the last preamble sub-block exactly at half a
-       cycle, the rate reads one unit off and the payload turns by 20.8
-       degrees, against 20. One sub-block a hundredth of a cycle inside the
-       edge gives 4 degrees.
-     - ``model/check_accuracy.py``, random rates and sixteen exact half-bin
-       rates (the corner above is a listed miss)
+       within a stated rate range, and both peaks are interpolated to a 32nd
+       of a bin. With 16ths the corner at ``+-1784 x 2^-16``, with the last
+       preamble sub-block exactly at half a cycle, read the rate one unit off
+       and left 20.8 degrees. In 32nds it leaves 8.3 degrees.
+     - ``model/check_accuracy.py``, random rates and 44 exact half-bin
+       bursts at both edges of the rate and Doppler ranges
    * - S3
      - An asynchronous reset of one domain clears its flip-flops at any time
        relative to the other domain's clock, so a configuration copy or an

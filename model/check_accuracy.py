@@ -27,13 +27,6 @@ RATE_TOLERANCE = 2.0 ** -12
 DOPPLER_TOLERANCE = 2.0 ** -14
 PHASE_TOLERANCE = 20.0
 
-# Rows that fail on the design as it stands and are listed as misses in the
-# project's pending list: they are printed as failures but do not fail the run.
-# The half-bin case at +-1784 x 2^-16 with the last preamble sub-block exactly
-# at half a cycle reads a rate one unit (2^-16) off and 20.8 deg of phase.
-LISTED_MISSES = {"half-bin rates, noise-free, residual phase"}
-
-
 def doppler_interval(rate_subblock):
     """Doppler of sub-block 0 within the range that keeps every sub-block under Nyquist."""
     sweep = (model.SUBBLOCKS - 1) * rate_subblock
@@ -66,14 +59,16 @@ def conditions(low, high, count, seed):
 def half_bin_conditions(low, high):
     """Noise-free conditions at rates exactly midway between two bins of the rate transform
     (one bin is 16 x 2^-16 cycle per sub-block squared), both signs, near zero, mid-range and at
-    the range edges, each at the lowest and highest code offset."""
+    the edges of the rate range. Each rate runs at both edges of its Doppler interval and at the
+    Doppler nearest 0, each at the lowest and highest code offset."""
     result = []
     for k in (0, -1, 1, -2, 55, -56, 111, -112):
         rate = (k + 0.5) * RATE_BIN
         low_doppler, high_doppler = doppler_interval(rate)
-        doppler = min(max(0.0, low_doppler), high_doppler)
-        for offset in (low, high):
-            result.append((offset, doppler, rate))
+        dopplers = dict.fromkeys((min(max(0.0, low_doppler), high_doppler), low_doppler, high_doppler))
+        for doppler in dopplers:
+            for offset in (low, high):
+                result.append((offset, doppler, rate))
     return result
 
 
@@ -225,9 +220,7 @@ def main():
     failed = False
     for name, tolerance, measured, passed, checked in rows:
         verdict = ("pass" if passed else "FAIL") if checked else ("" if passed else "miss, not checked")
-        if checked and not passed and name in LISTED_MISSES:
-            verdict = "FAIL, listed miss"
-        failed |= checked and not passed and name not in LISTED_MISSES
+        failed |= checked and not passed
         print(f"{name:42s} {tolerance:>10s} {measured:>20s}  {verdict}")
     for side in ("late", "early", "tracking"):
         if phase_worst[side][1] is not None:

@@ -103,3 +103,102 @@ check prints it as a failure and does not fail the run on it. The cure would
 be a finer interpolation or a range that stops short of the edge, which is a
 change to the specification and the RTL and was not made. The check still
 fails on a bad input: with ``--bad-rate`` six rows fail and it exits 1.
+
+Half-bin rates: the fine offset in 32nds of a bin
+-------------------------------------------------
+
+Run: ``python3 model/check_accuracy.py --verbose`` (and ``--bad-rate``) on
+commit ``421bcd7`` and on the fix of commit ``0827d99`` with the check of
+the commit that records this. The failing burst was traced through the
+model's own functions in a script that was not kept.
+
+At ``d = 3``, ``f = -0.344`` and ``r = +1784 x 2^-16`` the rate spectrum
+peaks at bin 111, and the fit lands just short of the rounding point::
+
+    rate     m* 111  a 99,490,649  b 101,909,968  c 101,820,688
+             den 2,508,599  num 2,330,039  8 num / den = 7.43  q 7  e_r 1783
+    Doppler  m* 168 (-88)  q 0  e_f -1408 (burst -1408.5)
+
+The rate is exactly 1784 = 16 x 111 + 8, so q should be 8. The wrap plays
+no part, because the rate bins 110 to 112 and the Doppler bins 167 to 169
+lie far from bins 0 and 128, and e_f is within its own half unit. The 0.57
+unit of error has two parts of similar size. Transformed in floating point,
+the exact 27-bit lag products put the fit at 1783.72, which comes from the
+burst itself (8-bit samples at 20 per component, and the loss of the last
+sub-blocks near half a cycle). The rounding of the 16-bit FFT passes moves
+it to 1783.43 (normalized inputs with exact arithmetic give 1783.69, and
+exact twiddles with rounded outputs already 1783.43). Adjacent bins of the
+16-fold zero-padded spectrum differ by only 2.4% at the peak, so the fit
+turns a rounding error of a few parts in 10,000 of one magnitude into a
+quarter of a unit. With the last sub-block at +0.48 cycle the fit reads
+7.89 and rounds to 8.
+
+The RTL did the same. Four half-bin bursts at ``+-1784 x 2^-16`` were
+written with the generator's ``--case`` option and the model of commit
+``421bcd7``, and the bench built from that commit passed them bit for bit
+under ``+test=edges``, with ``R_rec`` = 28,528 = 16 x 1783 in three of them.
+
+One unit of 2^-16 leaves about 20 degrees at the end of the payload, the
+whole of the limit, so an error a little over half a unit always failed.
+The fine divider now runs one more restoring step and gives q in 32nds of
+a bin, so e_r counts 2^-17 and e_f 2^-13. The record keeps its 2^-32 units
+(``R_rec = 8 e_r``, ``F_rec = 2^13 e_f - 248 e_r``). The same burst now
+reads q = 15, half a unit off, and leaves 8.3 degrees. In the RTL this adds
+a fifth quotient bit, one bit in the estimates, the dechirp phase and the
+divider's step count, and 3 cycles to each peak search.
+
+The half-bin rows now also run each rate at both edges of its Doppler
+interval, which makes 44 noise-free bursts, and the phase row is held::
+
+    d -4, f -0.344, r +1784 x 2^-16      half bin: rate  0.03 of tolerance, phase   8.30 deg held
+    d 3, f +0.400, r -888 x 2^-16        half bin: rate  0.03 of tolerance, phase   9.32 deg held
+    half-bin rates, noise-free, rate error     16 x 2^-16         0.50 x 2^-16  pass
+    half-bin rates, noise-free, residual phase     20 deg             9.32 deg  pass
+
+The same check on the model of commit ``421bcd7`` fails this row (20.87
+degrees) and exits 1. With ``--bad-rate`` six rows fail and it exits 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``421bcd7``
+     - 32nds of a bin
+   * - code offset, ``d* = d`` or ``d + 1``
+     - 0 of 400 off
+     - 0 of 400 off
+   * - rate, RMS (worst)
+     - 7.83 (27.32) x 2^-16
+     - 7.79 (27.32) x 2^-16
+   * - Doppler at the first chip, RMS (worst)
+     - 1.005 (3.378) x 2^-15
+     - 1.002 (3.378) x 2^-15
+   * - residual phase, noise-free, d >= 0
+     - 11.41 deg
+     - 6.94 deg
+   * - residual phase, noise-free, d < 0
+     - 9.03 deg
+     - 5.80 deg
+   * - residual phase, TRACK 0x22 (not held)
+     - 11.54 deg
+     - 6.74 deg
+   * - half-bin rates, rate error
+     - 1.00 x 2^-16
+     - 0.50 x 2^-16
+   * - half-bin rates, residual phase (44 bursts)
+     - 20.87 deg
+     - 9.32 deg
+   * - burst cycles (bench)
+     - 10,195
+     - 10,201
+
+The FFT's rounding is still there. A sweep outside the check (2,694
+noise-free bursts at every 8 units of rate, with the Doppler at both edges
+and the middle of its interval and ``d`` = -4 and 3) gives a worst phase of
+17.37 degrees after the fix (20.95 before), at ``d = -4``, ``f = -0.4``,
+``r = +280 x 2^-16``. There the fit is 0.82 unit off (279.18 against 279.92
+from the exact lag products) and the rate comes out a whole unit off in
+32nds too. Neighbours two bins apart would halve the fit's gain on the
+rounding (15.38 degrees in the same sweep), at the cost of two more 32-bit
+registers in the peak search, and were not taken. Timing was looked at on
+the synthesized netlist only.
