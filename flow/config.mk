@@ -37,11 +37,14 @@ export TIE_CELL := sky130_fd_sc_hd__conb_1
 export SCAN_CHAINS := 8
 
 # Floorplan
-# The specification's 40% starting utilization does not route on met1 to
-# met4 (runs/route_a.rst): at 40% the detailed route stalled near 12,000
-# markers, while at 30% the global route leaves an overflow of 95
-export CORE_UTILIZATION := 30
-export ASPECT_RATIO := 1.5
+# Revision B, which gives up the north 5%, bounds the outline of both. In
+# this arrangement its strips need about 245 to 280 um of height together
+# (runs/route_demand.rst): from revision A's outline at 30% it overflowed in
+# the global route by 8,775, at 27% (aspect 1.45) by 384 and at 26% by 152.
+# The outline is drawn at 26%, with the width of the 30% outline kept, so
+# revision A stands at 1.43:1 and revision B at about 1.5:1.
+export CORE_UTILIZATION := 26
+export ASPECT_RATIO := 1.43
 export DIE_MARGIN := 20
 export NORTH_STRIP_PCT := 5
 export SITE := unithd
