@@ -48,6 +48,8 @@ export ASPECT_RATIO := 1.43
 export DIE_MARGIN := 20
 export NORTH_STRIP_PCT := 5
 export SITE := unithd
+# Macro arrangement (flow/scripts/macros.tcl): rows or payload_south
+export MACRO_ARRANGEMENT := rows
 export MACRO_GAP := 60
 export MACRO_HALO := 3
 export MACRO_CHANNEL := 70

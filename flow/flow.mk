@@ -80,7 +80,7 @@ $(BUILD_DIR)/2_1_floorplan.odb: $(STAMPS)/floorplan
 
 # 2 Macros and halos
 $(STAMPS)/macros: $(BUILD_DIR)/2_1_floorplan.odb flow/scripts/load.tcl flow/scripts/macros.tcl FORCE
-	$(call stamp,MACRO_GAP MACRO_HALO MACRO_CHANNEL MACRO_BAND_RAISE GCELL_UM TAP_DISTANCE STRAP_WIDTH STRAP_MET5_PITCH STRAP_MET5_OFFSET)
+	$(call stamp,MACRO_ARRANGEMENT MACRO_GAP MACRO_HALO MACRO_CHANNEL MACRO_BAND_RAISE GCELL_UM TAP_DISTANCE STRAP_WIDTH STRAP_MET5_PITCH STRAP_MET5_OFFSET)
 
 $(BUILD_DIR)/2_2_macros.odb: $(STAMPS)/macros
 	$(call stage,macros,2_2_macros)

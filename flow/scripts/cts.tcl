@@ -54,13 +54,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set block [ord::get_db_block]
 
 # Geometry from the macro rows
-lassign [macro_box *buffer_0*] - b0_y0 b0_x1 b0_y1
-lassign [macro_box *buffer_1*] b1_x0 - b1_x1 -
-lassign [macro_box *buffer_2*] b2_x0 - - -
-lassign [macro_box *buffer_5*] b5_x0 b5_y0 b5_x1 b5_y1
-lassign [macro_box *fft_memory_0*] f0_x0 - - -
-lassign [macro_box *fft_memory_1*] - - f1_x1 -
-lassign [macro_box *k_memory*] - k_y0 - k_y1
+lassign [macro_box [macro_place south_west]] - b0_y0 b0_x1 b0_y1
+lassign [macro_box [macro_place south_middle]] b1_x0 - b1_x1 -
+lassign [macro_box [macro_place south_east]] b2_x0 - - -
+lassign [macro_box [macro_place band_east]] b5_x0 b5_y0 b5_x1 b5_y1
+lassign [macro_box [macro_place band_middle]] f0_x0 - - -
+lassign [macro_box [macro_place band_west]] - - f1_x1 -
+lassign [macro_box [macro_place north_west]] - k_y0 - k_y1
 set core_left [um [[$block getCoreArea] xMin]]
 set west_x [expr {$core_left + 10.0}]
 set strip_west_x [expr {($core_left + $f1_x1) / 2.0}]

@@ -40,3 +40,15 @@ proc set_wire_estimates {} {
     set_wire_rc -signal -layer met2
     set_wire_rc -clock -layer met3
 }
+
+# Macro places
+# The macro stage records which macro stands where, by row and position, and
+# later stages find the macros by place.
+proc macro_place {place} {
+    global macro_place
+    if {![info exists macro_place]} {
+        source $::env(BUILD_DIR)/macro_places.tcl
+    }
+    if {![info exists macro_place($place)]} { error "no macro place $place" }
+    return $macro_place($place)
+}

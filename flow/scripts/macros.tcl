@@ -73,7 +73,22 @@ proc place_at {inst x y orientation} {
 # The rows of three leave a west channel when the core is wide enough for one
 # of at least 14 um, which gets a tap cell in each row. Otherwise they span the
 # core with wider gaps, and the west pins and the clock trunk use the strips.
-set south_row [list $buffer(0) $buffer(1) $buffer(2)]
+# Which macro stands in which row: in the arrangement "rows" the south row
+# holds B0 to B2 and the north row K, B3 and B4. In "payload_south" the south
+# row holds the payload's macros B2 to B4, which the re-despreader reads, and
+# the north row the preamble's B0 and B1 either side of K, so that the bank's
+# logic stands in the middle of the north strip beside the estimator's band.
+switch $::env(MACRO_ARRANGEMENT) {
+    rows {
+        set south_row [list $buffer(0) $buffer(1) $buffer(2)]
+        set north_row [list $bank $buffer(3) $buffer(4)]
+    }
+    payload_south {
+        set south_row [list $buffer(2) $buffer(3) $buffer(4)]
+        set north_row [list $buffer(0) $bank $buffer(1)]
+    }
+    default { error "unknown MACRO_ARRANGEMENT $::env(MACRO_ARRANGEMENT)" }
+}
 set row_width [expr {2 * $gap}]
 foreach inst $south_row { set row_width [expr {$row_width + [width $inst]}] }
 set span [expr {$core_right - $core_left - $row_width < 14.0}]
@@ -81,7 +96,7 @@ set span [expr {$core_right - $core_left - $row_width < 14.0}]
 # Rows
 set west_south [place_row $south_row {MX MX MX} $core_bottom $span]
 set north_y [expr {$core_top - [height $bank]}]
-set west_north [place_row [list $bank $buffer(3) $buffer(4)] {R0 R0 R0} $north_y $span]
+set west_north [place_row $north_row {R0 R0 R0} $north_y $span]
 
 # Middle band
 # The band stands in the middle, or higher by MACRO_BAND_RAISE, with B5's
@@ -288,5 +303,14 @@ foreach inst [$block getInsts] {
             [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
     }
 }
+
+set places [open $build/macro_places.tcl w]
+foreach place {south_west south_middle south_east north_west north_middle north_east} inst [concat $south_row $north_row] {
+    puts $places [list set macro_place($place) [$inst getName]]
+}
+foreach place {band_west band_middle band_east} inst [list $fft(1) $fft(0) $buffer(5)] {
+    puts $places [list set macro_place($place) [$inst getName]]
+}
+close $places
 
 write_checkpoint 2_2_macros

@@ -68,37 +68,37 @@ proc gap_center {west east} {
     return [expr {([macro_edge $west xMax] + [macro_edge $east xMin]) / 2.0}]
 }
 
-# Burst detector, north, over the gap between K and B3. In revision B the
+# Burst detector, north, over the north row's west gap (K-B3 or B0-K). In revision B the
 # pins move down with the north edge.
 pin_row [ports s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tready] $vertical north \
-    [gap_center *k_memory* *buffer_3*] 1.38
+    [gap_center [macro_place north_west] [macro_place north_middle]] 1.38
 
 # Symbol stream, east, in the south strip, low on the edge and near the
 # clock. The east and west rows sit at a fixed height over the south row,
 # which stands in the same place in both revisions, so they keep their
 # coordinates when revision B's band moves down.
-set strip_pins [expr {[macro_edge *buffer_2* yMax] + $::env(PIN_STRIP_HEIGHT)}]
+set strip_pins [expr {[macro_edge [macro_place south_east] yMax] + $::env(PIN_STRIP_HEIGHT)}]
 set east_center $strip_pins
 pin_row [ports m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tready] $horizontal east $east_center 1.36
 
-# AXI4-Lite, south, all under the gap between B0 and B1, so that the
+# AXI4-Lite, south, all under the south row's west gap, so that the
 # register file sits in one place below the band. The rows spill under the
 # macros' edges and reach the gap in the die's margin.
 pin_row [ports s_axil_awaddr* s_axil_awvalid s_axil_awready s_axil_wdata* s_axil_wstrb* \
     s_axil_wvalid s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_bready \
     s_axil_araddr* s_axil_arvalid s_axil_arready s_axil_rdata* s_axil_rresp* \
     s_axil_rvalid s_axil_rready irq parity_err] $vertical south \
-    [gap_center *buffer_0* *buffer_1*] 0.92
+    [gap_center [macro_place south_west] [macro_place south_middle]] 0.92
 
 # Clock at the southwest corner, on the west edge, where the chip's spine ends
-set clock_y [expr {[macro_edge *buffer_0* yMin] + 20.0}]
+set clock_y [expr {[macro_edge [macro_place south_west] yMin] + 20.0}]
 place_pin -pin_name [ports clk] -layer $horizontal -location [list 0 $clock_y] -force_to_die_boundary -placed_status
 
 # Resets, clock enable and test, west, above the clock in the west channel,
 # or in the south strip where the rows span the core
 set west_names [ports rst_n lite_rst_n clk_lite_en scan_en test_mode scan_in* scan_out*]
 set west_span [expr {([llength $west_names] - 1) * 2.72}]
-if {[macro_edge *buffer_0* xMin] - [ord::dbu_to_microns [[$block getCoreArea] xMin]] >= 14.0} {
+if {[macro_edge [macro_place south_west] xMin] - [ord::dbu_to_microns [[$block getCoreArea] xMin]] >= 14.0} {
     set west_center [expr {$clock_y + 30.0 + $west_span / 2.0}]
 } else {
     set west_center $strip_pins

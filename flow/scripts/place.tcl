@@ -26,15 +26,15 @@ proc bbox {pattern} {
     return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
         [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
 }
-lassign [bbox *buffer_0*] - south_y0 b0_x1 south_y1
-lassign [bbox *buffer_1*] b1_x0 - b1_x1 -
-lassign [bbox *buffer_2*] b2_x0 - - -
-lassign [bbox *k_memory*] - north_y0 k_x1 north_y1
-lassign [bbox *buffer_3*] b3_x0 - b3_x1 -
-lassign [bbox *buffer_4*] b4_x0 - - -
-lassign [bbox *fft_memory_1*] - f1_y0 f1_x1 -
-lassign [bbox *fft_memory_0*] f0_x0 - f0_x1 f0_y1
-lassign [bbox *buffer_5*] b5_x0 band_y0 - band_y1
+lassign [bbox [macro_place south_west]] - south_y0 b0_x1 south_y1
+lassign [bbox [macro_place south_middle]] b1_x0 - b1_x1 -
+lassign [bbox [macro_place south_east]] b2_x0 - - -
+lassign [bbox [macro_place north_west]] - north_y0 k_x1 north_y1
+lassign [bbox [macro_place north_middle]] b3_x0 - b3_x1 -
+lassign [bbox [macro_place north_east]] b4_x0 - - -
+lassign [bbox [macro_place band_west]] - f1_y0 f1_x1 -
+lassign [bbox [macro_place band_middle]] f0_x0 - f0_x1 f0_y1
+lassign [bbox [macro_place band_east]] b5_x0 band_y0 - band_y1
 set core [$block getCoreArea]
 set left [ord::dbu_to_microns [$core xMin]]
 set right [ord::dbu_to_microns [$core xMax]]
@@ -43,16 +43,16 @@ foreach row [$block getRows] {
     set rows_top [expr {max($rows_top, [ord::dbu_to_microns [[$row getBBox] yMax]])}]
 }
 set regions [list \
-    "south gap B0-B1" $b0_x1 $south_y0 $b1_x0 $south_y1 \
-    "south gap B1-B2" $b1_x1 $south_y0 $b2_x0 $south_y1 \
+    "south gap, west" $b0_x1 $south_y0 $b1_x0 $south_y1 \
+    "south gap, east" $b1_x1 $south_y0 $b2_x0 $south_y1 \
     "south strip, west" $left $south_y1 $f1_x1 $band_y0 \
     "south strip" $f1_x1 $south_y1 $right $band_y0 \
     "band under F1" $left $band_y0 $f1_x1 $f1_y0 \
     "band between F1 and F0" $f1_x1 $band_y0 $f0_x0 $band_y1 \
     "band over F0" $f0_x0 $f0_y1 $f0_x1 $band_y1 \
     "north strip" $left $band_y1 $right $north_y0 \
-    "north gap K-B3" $k_x1 $north_y0 $b3_x0 $north_y1 \
-    "north gap B3-B4" $b3_x1 $north_y0 $b4_x0 $north_y1 \
+    "north gap, west" $k_x1 $north_y0 $b3_x0 $north_y1 \
+    "north gap, east" $b3_x1 $north_y0 $b4_x0 $north_y1 \
 ]
 
 set macros {}
