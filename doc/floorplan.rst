@@ -237,3 +237,59 @@ south and west pins and its clock pin stand where revision A's do, since
 they are placed from the south row and the clock, which stand alike in both
 revisions; the abstracts of both revisions' pin databases compare equal on
 those edges (``make REVISION=b abstracts_pins``).
+
+Third arrangement
+-----------------
+
+The global routes of both revisions (``runs/route_demand.rst``) put four
+fifths of revision B's overflow over the west column, ``B0``, ``F1`` and
+``K``. The bank's nets (3,404 of the overflow) and the control's (1,943)
+crowd the west strips: the bank's logic sits under ``K`` at the north-west
+corner, and its wires in revision B are 85% longer than in revision A. The
+payload's read data meanwhile crosses the band from ``B3`` and ``B4`` to
+the re-despreader in the south strip. So the third arrangement keeps the
+three rows, which the core's width forces (three 512x32 macros take 2,049
+of about 2,180 um), and changes which macro stands where
+(``MACRO_ARRANGEMENT=payload_south``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Rows (present)
+     - Payload south (third)
+   * - south row, west to east, pins facing north
+     - ``B0``, ``B1``, ``B2``
+     - ``B2``, ``B3``, ``B4``
+   * - band, west to east
+     - ``F1``, estimator, ``F0``, channel, ``B5``
+     - the same
+   * - north row, west to east, pins facing south
+     - ``K``, ``B3``, ``B4``
+     - ``B0``, ``K``, ``B1``
+
+Word ``w`` of the burst lives in macro ``w / 512``, and the re-despreader
+reads only the payload, words 1,024 to 3,071, with a few words below 1,024
+at negative code offsets. So ``B2`` to ``B5``, which hold the payload, all
+face the south strip, where the re-despreader and the buffer's read
+registers stand, and no payload read data crosses the band. ``B0`` and
+``B1`` hold the preamble, which is written and hardly ever read, so their
+read data (64 nets) are the only read nets that cross the band. ``K``
+stands in the middle of the north row, above ``F0``'s data pins and beside
+the estimator's part of the band, so the bank's logic spreads both ways
+along the north strip from the middle instead of from the corner, and the
+estimator reads ``K`` and both FFT memories within about 600 um. The west
+column then holds two buffer macros and ``F1``, with the sample writer's
+registers for ``B0`` and ``B2`` and little else. The pins keep their
+places relative to the rows: the burst detector's over the north row's west
+gap (now between ``B0`` and ``K``), the AXI4-Lite pins under the south row's
+west gap, the clock at the south-west corner.
+
+The strips keep their height, since every column still stacks three
+macros. At revision A's 40% outline (core 2,177.6 x 1,451.7 um) they are
+202 um high together in revision A and about 128 um in revision B. The
+demand record found that the west column needs about 245 to 280 um in the
+present arrangement. This arrangement only moves demand out of the west
+column, so it is judged by the global route of both revisions, at the 30%
+outline (where revision B overflowed by 8,775 in the present arrangement)
+and at about 40%.

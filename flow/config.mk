@@ -3,7 +3,9 @@
 # Design
 export DESIGN := despreader
 export REVISION ?= a
-export BUILD_DIR ?= build/$(REVISION)
+# Derived settings are assigned with := so that a sub-make for the other
+# revision does not take them from the environment
+export BUILD_DIR := build/$(REVISION)
 # Placement and the tree repeat exactly only at a fixed thread count
 export THREADS := 2
 

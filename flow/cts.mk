@@ -2,7 +2,7 @@
 
 # Revision A's tree is built on its stitched placement. Revision B's
 # placement already holds the stitched netlist, so its tree starts there.
-export CTS_INPUT ?= $(if $(filter a,$(REVISION)),5_1_scan,5_place)
+export CTS_INPUT := $(if $(filter a,$(REVISION)),5_1_scan,5_place)
 export TAP_BUFFER := sky130_fd_sc_hd__clkbuf_4
 export TREE_TRUNK_SEGMENT_UM := 800
 export TAP_MIN_SINKS := 8

@@ -1,6 +1,6 @@
 # 7 Global route and 8 detailed route
 
-export GROUTE_INPUT ?= 6_1_repair
+export GROUTE_INPUT := 6_1_repair
 export DIODE_CELL := sky130_fd_sc_hd__diode_2
 export GROUTE_ADJUST_MET1 := 0.2
 export GROUTE_ADJUST_MET2 := 0.2
