@@ -3,7 +3,7 @@ module despreader_tb;
 
     localparam int BEATS = 3072;
     localparam int WORDS = 132;
-    localparam int MOST_BURSTS = 4;
+    localparam int MOST_BURSTS = 8;
     localparam int MOST_JOBS = 64;
     localparam int LITE_TIMEOUT = 64;
     localparam int PACKET_TIMEOUT = 40000;
@@ -241,6 +241,62 @@ module despreader_tb;
         $display("case %s: %0d bursts, N_HYP %0d from its first record", name, case_bursts, case_hypotheses);
     endtask
 
+    // True rates of a case, from the R column of NAME.txt, in record units (2^-32 cycle per sample squared)
+    real case_rates [MOST_BURSTS];
+    bit  rates_known = 1'b0;
+
+    task automatic load_rates(input string name);
+        int    file;
+        int    burst;
+        string line;
+        real   offset;
+        real   doppler;
+        real   rate;
+        file = $fopen({cases_folder, "/", name, ".txt"}, "r");
+        if (file == 0) begin
+            fail($sformatf("case %s: cannot open %s/%s.txt", name, cases_folder, name));
+            return;
+        end
+        burst = 0;
+        while ($fgets(line, file) > 0) begin
+            if (line.len() == 0 || line.substr(0, 0) == "#")
+                continue;
+            if ($sscanf(line, "%f %f %f", offset, doppler, rate) != 3 || burst == MOST_BURSTS) begin
+                fail($sformatf("case %s: unreadable burst line '%s'", name, line));
+                break;
+            end
+            case_rates[burst] = rate * 2.0 ** 32;
+            burst++;
+        end
+        $fclose(file);
+        if (burst != case_bursts)
+            fail($sformatf("case %s: %0d burst lines in %s.txt for %0d bursts", name, burst, name, case_bursts));
+        rates_known = 1'b1;
+    endtask
+
+    // One unit of 2^-16 cycle per sub-block squared is 16 record units. An error of a whole unit already
+    // uses the specification's 20 degrees of payload phase, so the bound is strict.
+    localparam real RATE_UNIT = 16.0;
+
+    function automatic void check_rate(input int burst, input logic [31:0] word);
+        real units;
+        real error;
+        real off_half_bin;
+        units = case_rates[burst] / RATE_UNIT;
+        error = (real'($signed(word)) - case_rates[burst]) / RATE_UNIT;
+
+        // A bin of the rate transform is 16 units; NAME.txt holds the rate to 12 digits
+        off_half_bin = units - 8.0 - 16.0 * $floor((units - 8.0) / 16.0 + 0.5);
+        if (off_half_bin > 0.001 || off_half_bin < -0.001)
+            fail($sformatf("case %s burst %0d: true rate %0.4f x 2^-16 is not a half-bin rate", case_name, burst, units));
+        if (error >= 1.0 || error <= -1.0)
+            fail($sformatf("case %s burst %0d: record rate %0d = %0.2f x 2^-16 for a true %0.2f x 2^-16, %0.2f units off",
+                           case_name, burst, $signed(word), real'($signed(word)) / RATE_UNIT, units, error));
+        else
+            $display("case %s burst %0d: record rate %0.2f x 2^-16 for a true %0.2f x 2^-16", case_name, burst,
+                     real'($signed(word)) / RATE_UNIT, units);
+    endfunction
+
     // Jobs for the source: a burst of the case, or beats that the block must discard
     int          job_burst [MOST_JOBS];
     int          job_beats [MOST_JOBS];
@@ -431,6 +487,8 @@ module despreader_tb;
                         expected = {packets_since_reset[7:0], expected[23:22], job_error[job], expected[20:0]};
                     if (sink_word < 4)
                         job_record[job][sink_word] = expected;
+                    if (sink_word == 2 && rates_known)
+                        check_rate(job_burst[job], data);
                     if (data !== expected || last !== (sink_word == WORDS - 1)) begin
                         mismatches++;
                         if (mismatches <= 8)
@@ -949,6 +1007,16 @@ module despreader_tb;
         preamble_gap = 0;
     endtask
 
+    // Exact half-bin rates at the corners of the rate and Doppler ranges
+    task automatic test_half_bin();
+        load_case("half_bin");
+        load_rates("half_bin");
+        configure();
+        for (int burst = 0; burst < case_bursts; burst++)
+            run_burst(burst);
+        rates_known = 1'b0;
+    endtask
+
     task automatic test_stress();
         int job;
         logic [31:0] value;
@@ -1284,8 +1352,13 @@ module despreader_tb;
                 test_inject();
             end
             "edges": begin
-                watchdog_cycles = 50000;
+                watchdog_cycles = 150000;
                 run_case("range_edges");
+                test_half_bin();
+            end
+            "half_bin": begin
+                watchdog_cycles = 110000;
+                test_half_bin();
             end
             "offset_min", "offset_max", "weak", "tracking": begin
                 watchdog_cycles = 80000;
