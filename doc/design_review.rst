@@ -131,7 +131,8 @@ Later cases
        preamble sub-block exactly at half a cycle, read the rate one unit off
        and left 20.8 degrees. In 32nds it leaves 8.3 degrees.
      - ``model/check_accuracy.py``, random rates and 44 exact half-bin
-       bursts at both edges of the rate and Doppler ranges
+       bursts at both edges of the rate and Doppler ranges; bench run
+       ``test=edges`` (case ``half_bin``, eight bursts at ``+-1784 x 2^-16``)
    * - S3
      - An asynchronous reset of one domain clears its flip-flops at any time
        relative to the other domain's clock, so a configuration copy or an
