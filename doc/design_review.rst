@@ -222,3 +222,78 @@ route, by a reviewer who had no part in it.
      - None. Every budget holds, and the read paths' figures rest on the
        SRAMs' typical-only model.
      - sign-off ``slack`` on the routed database
+
+Review of the third macro arrangement
+-------------------------------------
+
+The routing-demand count (``runs/route_demand.rst``) led to a third
+arrangement, in which the payload's buffer macros stand in the south row and
+``K`` stands in the middle of the north row (:doc:`floorplan`, section
+"Third arrangement"). Before its runs it was reviewed by an engineer who had
+only the requirements and the floorplan document, working numeric cases by
+hand. Nothing was built for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - high
+     - Moving macros between places leaves every column's free height as it
+       is. At the fullest crossing's demand of 636 to 715 tracks, a column of
+       three 512x32 macros has about 606 free tracks at revision A's 40%
+       outline and 383 in revision B there, so no three-row arrangement
+       routes at 40%, and revision B would start at about 59% of its rows.
+     - Judge the arrangement at the 30% outline. Keep one global route at
+       40% to record the figure. Revision B's route needs more strip height,
+       which only the outline gives (about 1.42 to 1.45:1 at the present
+       width).
+     - third arrangement's global routes at 30% and 40%
+       (``runs/third_arrangement.rst``); the outline of both revisions
+   * - T2
+     - high
+     - The arrangement is a swap of ``K`` with one north buffer macro. The
+       frozen netlist multiplexes all six read buses, so 64 read nets still
+       cross the band (``B0`` and ``B1`` instead of ``B3`` and ``B4``), and
+       ``B1`` is read at negative code offsets. The claim of 600 um from the
+       estimator to ``K`` and both FFT memories is wrong (about 725 to 757 um).
+     - The rationale in the floorplan document is corrected.
+     - floorplan document, section "Third arrangement"
+   * - T3
+     - high
+     - The bank's densest part moves onto the ``F0`` column, which already
+       carries about 300 tracks of other flows, so that column may reach
+       115 to 148% of its tracks in revision B at 30%, and revision A at 30%
+       could lose its clean route.
+     - Judge the arrangement by the fullest column of both revisions against
+       the present arrangement at the same outline, on the same flow.
+     - third arrangement's global routes with the routing-demand count
+   * - T4
+     - medium
+     - The farthest sinks stay where they are (the north-east macro's read
+       registers, about 3.4 ns by the plan's model at 30%), but about half of
+       the bank's flops move from 1.2 to 2.0 mm of trunk to 2.0 to 2.9 mm.
+     - Read the tree's insertion delay and skew if the arrangement is taken
+       further.
+     - not run: the arrangement was not taken past global route
+   * - T5
+     - medium
+     - The east pins start 30 um above the south row. In revision B at 40%
+       the south strip under ``B5`` is about 64 um, so the top of the 48 um
+       row of east pins would face ``B5``'s east edge.
+     - Derive the east row's offset from revision B's south strip before any
+       run at 40% is taken further. At the outlines that were built the strip
+       is over 120 um high.
+     - floorplan check of both revisions (pins on their edges);
+       ``scripts/compare_abstracts.py``
+   * - T6
+     - low
+     - At 40% the west channel and the two gaps share 128 um, against 217 um
+       at 30%, and the document does not give their split.
+     - The 40% figures are recorded only as a bound (T1).
+     - third arrangement's global route at 40%

@@ -269,21 +269,21 @@ of about 2,180 um), and changes which macro stands where
      - ``B0``, ``K``, ``B1``
 
 Word ``w`` of the burst lives in macro ``w / 512``, and the re-despreader
-reads only the payload, words 1,024 to 3,071, with a few words below 1,024
-at negative code offsets. So ``B2`` to ``B5``, which hold the payload, all
-face the south strip, where the re-despreader and the buffer's read
-registers stand, and no payload read data crosses the band. ``B0`` and
-``B1`` hold the preamble, which is written and hardly ever read, so their
-read data (64 nets) are the only read nets that cross the band. ``K``
-stands in the middle of the north row, above ``F0``'s data pins and beside
-the estimator's part of the band, so the bank's logic spreads both ways
-along the north strip from the middle instead of from the corner, and the
-estimator reads ``K`` and both FFT memories within about 600 um. The west
-column then holds two buffer macros and ``F1``, with the sample writer's
-registers for ``B0`` and ``B2`` and little else. The pins keep their
-places relative to the rows: the burst detector's over the north row's west
-gap (now between ``B0`` and ``K``), the AXI4-Lite pins under the south row's
-west gap, the clock at the south-west corner.
+reads only the payload, words 1,024 to 3,071, with a few words of ``B1`` at
+negative code offsets. So ``B2`` to ``B5``, which hold most of the payload,
+face the south strip, where the re-despreader stands. The netlist
+multiplexes all six read buses, though, so the 64 read nets of ``B0`` and
+``B1`` cross the band instead of those of ``B3`` and ``B4``, and the number
+of read nets across the band stays the same. What the arrangement really
+changes is the place of ``K``: it stands in the middle of the north row,
+above ``F0``'s data pins, so the bank's logic can spread both ways along
+the north strip from the middle instead of from the north-west corner, and
+the west column holds two buffer macros and ``F1``. The bank's densest part
+then meets the ``F0`` column, which already carries the estimator's and
+the buffer's flows. The pins keep their places relative to the rows: the
+burst detector's over the north row's west gap (now between ``B0`` and
+``K``), the AXI4-Lite pins under the south row's west gap, the clock at the
+south-west corner.
 
 The strips keep their height, since every column still stacks three
 macros. At revision A's 40% outline (core 2,177.6 x 1,451.7 um) they are
