@@ -1224,8 +1224,47 @@ module despreader_tb;
         expect_pins(1'b0, 1'b0, "errors cleared");
         parity_allowed = 1'b0;
 
+        // A burst started with INJECT clear reports no error after a burst that
+        // left a register with an inverted parity, in every accumulator
+        parity_allowed = 1'b1;
+        for (int hypothesis = 0; hypothesis < case_hypotheses; hypothesis++)
+            for (int rail = 0; rail < 2; rail++)
+                stale_parity(hypothesis, rail);
+        parity_allowed = 1'b0;
+
         // No injection once INJECT is clear
         run_burst(2 % case_bursts);
+    endtask
+
+    // The injected burst gives the accumulator an odd count of adds in its
+    // first sub-block, so its predicted parity ends inverted, and rst_n
+    // abandons it before any later cycle reads the register. The next burst
+    // clears the register at its first chip without reading it, so it must
+    // stay silent. Both bursts are fillers: a start and a few beats only.
+    task automatic stale_parity(input int hypothesis, input int rail);
+        int    offset;
+        string what;
+        what = $sformatf("predicted parity injected into hypothesis %0d rail %0d", hypothesis, rail);
+
+        // Hypotheses of a positive chip offset add from beat 'offset' on
+        offset = (hypothesis - case_hypotheses / 2) >>> 1;
+        lite_write(INJECT, {16'h0, 8'(hypothesis), 4'h0, 1'b0, 1'(rail), 2'b11});
+        void'(push_filler(21 + ((offset > 0) ? offset : 0), 1'b1));
+        wait_source_idle();
+        wait_cycles(10);
+        pulse_main_reset(4);
+        expect_register(ERROR, 32'h1, what);
+
+        lite_write(INJECT, 32'h0);
+        lite_write(ERROR, 32'h1);
+        lite_write(IRQ_STATUS, 32'hF);
+        void'(push_filler(40, 1'b1));
+        wait_source_idle();
+        wait_cycles(10);
+        expect_register(ERROR, 32'h0, {"burst after one with ", what});
+        expect_register(IRQ_STATUS, 32'h0, {"burst after one with ", what}, PARITY);
+        expect_pins(1'b0, 1'b0, {"burst after one with ", what});
+        pulse_main_reset(4);
     endtask
 
     // Main sequence
