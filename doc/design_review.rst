@@ -2,10 +2,13 @@ Design review
 =============
 
 The plan was reviewed against the requirements before any design work, by
-working concrete cases through it. Each finding below changed the plan, and
-each has a test or a run of this project that covers it. The second table
-holds cases found later by reading the plan and the requirements, and what
-became of each.
+working concrete cases through it. Each finding below changed the plan. The
+second table holds cases found later by reading the plan and the
+requirements, and what became of each. In both tables the last column names
+the test, script or run record that covers the case, and says plainly where
+a part is not covered yet. Each entry was checked by reading the bench task,
+script or record that it names. The column of the arrangement review further
+down was not checked in this way.
 
 Findings of the plan review
 ---------------------------
@@ -27,8 +30,16 @@ Findings of the plan review
        and equivalence still passed.
      - Check carries, their inverters and the double-rail checker are kit
        cells instantiated with keep attributes.
-     - ``scripts/check_checker.py`` on the synthesized and routed netlists;
-       bench run ``test=inject``
+     - ``scripts/check_checker.py`` on the synthesized netlist (``make
+       checker``, part of ``make ci``) and on the final one (``make
+       signoff``); its ``--merge-one`` option joins one check carry to its
+       normal carry so that the check fails, but no record keeps that
+       output. Bench run ``test=inject``: a check carry, then a predicted
+       parity, injected into the strongest hypothesis, and the predicted
+       parity of each of the 16 accumulators in turn. Before that last
+       sequence was added, the run passed ``gatesim`` on the synthesized
+       and final netlists in the whole sign-off of the run record *Slew ECO
+       on the repeatable netlist: revision A signed off again*
    * - R2
      - high
      - At the most positive offset the last prompt and late samples fall in
@@ -36,15 +47,21 @@ Findings of the plan review
        does not exist.
      - The buffer returns zero for words outside 0 to 3,071, and the model
        does the same. The prompt moves at most ``PROMPT_LIMIT`` samples.
-     - bench runs ``test=offset_min`` and ``test=offset_max``
+     - bench runs ``test=offset_min`` (hypothesis 0, ``d = -4``) and
+       ``test=offset_max`` (hypothesis 7, ``d = +3``, ``PROMPT_LIMIT`` 3),
+       each packet compared word for word with the reference model. In
+       ``offset_max`` the re-despreader reads past word 3,071 (the RTL
+       probes saw its last window end at sample 6,147)
    * - R3
      - high
      - A 256x32 macro turned by 90 degrees has its met4 supply rails parallel
        to the met5 straps, so no strap reaches them.
      - Every macro is placed unrotated. ``F0`` and ``F1`` stand side by side
        (R0 and MY).
-     - ``scripts/check_floorplan.py`` (orientation); sign-off checks
-       ``macros`` and ``grid``
+     - ``scripts/check_floorplan.py`` (``make floorplan_check``, part of
+       ``make ci``) fails a macro turned by 90 degrees (any orientation but
+       R0, MX, MY and R180); sign-off
+       ``macros`` and ``grid`` passed in the whole sign-off of revision A
    * - R4
      - high
      - With buffers every 400 um and macro pins hung on the register taps, a
@@ -52,8 +69,10 @@ Findings of the plan review
        about 1 ns before their registers.
      - Trunk segments of 600 to 800 um, a delayed tap buffer for each macro
        pin, taps balanced by script, and a trial tree at the floorplan stage.
-     - ``scripts/clock_tree_report.tcl`` on the trial tree and on every
-       routed run
+     - ``scripts/clock_tree_report.tcl`` on the trial tree (run record
+       *Trial clock tree at placement*) and on the extracted final database
+       in ``make signoff`` (insertion 3.405 ns, skew 0.402 ns at ss in the
+       last whole sign-off); sign-off ``clocks``
    * - R5
      - high
      - In revision B one logic region holding the bank, control,
@@ -61,15 +80,22 @@ Findings of the plan review
        can route.
      - Regions are budgeted from each unit's cell count, at most about 60% in
        revision B, and a revision B trial runs through global route.
-     - per-region density in the placement report; revision B trial record in
-       ``runs/``
+     - the density by region that placement writes
+       (``reports/5_place_density_start.txt``); the run record *Revision B
+       trial* found no region above about 60% on the plan's arrangement. Not
+       covered for the present arrangement: there revision B starts at 66%
+       and its global route overflows at the 30% outline (run record
+       *Revision B at the 30% outline*), an open row of the pending list
    * - R6
      - medium
      - The first north row needed 2,329 um of a 2,330 um core, and with 40 um
        gaps only. At the estimated cell area the row does not fit.
      - The outline follows from the trial synthesis's real area, with 60 um
        gaps, and another arrangement is chosen where the row does not fit.
-     - trial synthesis record in ``runs/``; derivation in :doc:`floorplan`
+     - run record *Trial synthesis and the hypothesis count*; derivation in
+       :doc:`floorplan`. The outline in use starts at 30% utilization, not
+       the specification's about 40%, because the route overflows at 40%
+       (pending list row ``starting_utilization``)
    * - R7
      - medium
      - A pin register on ``clk_lite_en`` opens the lite clock gate one cycle
@@ -78,9 +104,10 @@ Findings of the plan review
        zero-delay bench sees it.
      - ``clk_lite_en`` drives the gate's enable directly, with a budget
        against ``clk``.
-     - bench assertion that AXI4-Lite outputs change only at the modelled
-       fabric clock's rising edges, seen to fail with the enable delayed by a
-       cycle
+     - the bench's assertion, in every run, that AXI4-Lite outputs change
+       only at the modelled fabric clock's rising edges. Seen to fail with
+       ``clk_lite_en`` registered at its pin in a copy of the RTL (run
+       record *Bench, coverage and mutants*)
    * - R8
      - medium
      - Hypotheses with positive offsets finish their last sub-block in
@@ -88,8 +115,9 @@ Findings of the plan review
        words of ``K``.
      - The estimator starts when the last of the ``N_HYP x 32`` dumps has
        been written and summed.
-     - bench run ``test=gap``: an input gap after the preamble with the
-       strongest hypothesis at the most positive offset
+     - bench run ``test=gap``: case ``offset_max`` (strongest hypothesis 7,
+       the most positive offset) with 200 cycles without input before beat
+       1,024, packet compared with the model
    * - R9
      - medium
      - Revision A is taller than B, and a full-width met5 strap in the top
@@ -98,8 +126,13 @@ Findings of the plan review
      - No pin, signal or supply, lies in the top 5% of revision A, and the
        met5 straps are laid from the south edge with the same pitch and
        offset in both revisions.
-     - ``scripts/check_floorplan.py`` (no pin in the top 5%); the abstract
-       comparison at hand-off
+     - ``scripts/check_floorplan.py`` fails any pin of the east, south or
+       west edge above revision B's height. ``scripts/compare_abstracts.py``
+       compares the pins and met5 supply straps of both revisions and passed
+       on their pin-stage abstracts (run record *Revision B at the 30%
+       outline*, Abstracts). Not covered at hand-off: revision B's routed
+       abstract is not built, since revision B does not route (pending list
+       row ``abstract_pins``)
 
 Later cases
 -----------
@@ -119,8 +152,11 @@ Later cases
      - Fixed in the specification and model. The record's Doppler refers to
        the first preamble chip of the strongest hypothesis, and the
        re-despreader's phase is that of sample ``n' = 2047`` when it starts.
-     - ``model/check_accuracy.py`` (residual payload phase at large rates of
-       both signs); bench run ``test=edges``
+     - ``model/check_accuracy.py`` (``make accuracy``, part of ``make ci``):
+       residual payload phase of noise-free bursts within 20 degrees for
+       ``d >= 0`` and ``d < 0``, with the range's corner rates of both signs
+       and random rates; bench run ``test=edges`` (rates of
+       ``+-1792 x 2^-16`` at Doppler ``+-0.4``), RTL compared with the model
    * - S2
      - A rate taken from a whole bin of adjacent lag products is wrong by up
        to half a bin, which leaves about six turns of phase across the
@@ -133,15 +169,20 @@ Later cases
        degrees, against 20. One sub-block a hundredth of a cycle inside the
        edge gives 4 degrees.
      - ``model/check_accuracy.py``, random rates and sixteen exact half-bin
-       rates (the corner above is a listed miss)
+       rates. The corner above is printed as a listed miss (pending list row
+       ``accuracy_half_bin``, run record *Reference model against the
+       specification*)
    * - S3
      - An asynchronous reset of one domain clears its flip-flops at any time
        relative to the other domain's clock, so a configuration copy or an
        event crossing can see a mixture of old and reset values.
      - Fixed. Both resets are synchronized in their own domain, asserted and
        released, and act synchronously.
-     - bench run ``test=resets``, which asserts each reset at each phase of
-       a ``clk`` to ``clk_lite`` transfer
+     - bench runs ``test=resets,seed=1`` and ``seed=2``: ``lite_rst_n``
+       alone twice in a burst, once in each ``clk`` phase of
+       ``clk_lite_en``, with a read held across it; both resets together
+       (seed 1) or up to six cycles apart in either order (seed 2). The
+       phase of ``rst_n`` alone is not chosen, only printed
    * - S4
      - After ``rst_n`` alone in mid-burst, the rest of the burst could hang
        the input or be taken as a new burst, and the output packet is cut
@@ -149,8 +190,10 @@ Later cases
      - Fixed in the specification. The idle block accepts and discards beats
        until ``s_axis_tuser``, and the receiver drops a partial packet on
        ``rst_n``.
-     - bench run ``test=resets``, with a source that continues through the
-       reset
+     - bench run ``test=resets``: the source keeps sending the abandoned
+       burst's beats through and after ``rst_n``, once while receiving, once
+       while estimating and once while the packet is being sent, and the
+       block must discard them and deliver the next burst's packet
 
 Review of the second macro arrangement
 --------------------------------------
