@@ -35,16 +35,240 @@ Coverage passes at 90% of lines and branches.
 Survivors
 ---------
 
-- ``control.sv``, the reset of the unit clock enables, and ``clock_gate.sv``,
-  an inverted test enable at the re-despreader's gate, and the re-despreader's
-  enable stuck at 1: each only keeps a unit's clock running. No port shows
-  it, so no bench of this block can; the power run would.
-- ``hypothesis_correlator.sv``, the register parity also checked in a clear
-  cycle. The register holds a correct sum and parity then, so only a fault
-  that appears exactly in that cycle would tell. A better test needs a way to
-  disturb the stored parity at a chosen cycle, which the injection register
-  does not give.
-- ``despreader_bank.sv``, the pending flag of one hypothesis not cleared on
-  its write. A stale flag would write an old dump a second time, and no run
-  shows a difference in ``K``, the energies or the packet. Why it stays
-  hidden has not been worked out, and no test reaches it yet.
+Sign-off's draw on commit ``421bcd7`` (the same command with ``-j 4``, 173 s
+of wall time) left six survivors, one more than this record listed before:
+the re-despreader's last-symbol bound, which is new in the control draw.
+The tool's lines::
+
+    PASS  mutants      2 of 2 items passed, 172 s
+            pass all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 1 set aside)
+            pass control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+            note: survivor 5 (all): rtl/control.sv:388: estimator.search.divider.rst_n inverted as the condition of 'if (!rst_n) begin', in the logic of control.bank_clock_ran
+            note: survivor 20 (all): rtl/hypothesis_correlator.sv:27: despreader_bank.hypothesis[4].correlator.rail[0].accumulator.clear stuck at 0 in '~clear', in the logic of despreader_bank.hypothesis[4].correlator.rail[0].accumulator.check_register
+            note: survivor 22 (all): rtl/clock_gate.sv:9: bank_clock_gate.test_enable inverted at pin SCE of redespreader_clock_gate.gate
+            note: survivor 28 (all): rtl/despreader_bank.sv:256: despreader_bank.write_now inverted in 'write_now && write_hypothesis == HYPOTHESIS_BITS'(h)', in the logic of despreader_bank.pending
+            note: survivor 91 (control): rtl/control.sv:396: 'estimator_finished || (redespreader_clock_enable && process_state == PROCESS_OUTPUT && !redespreader_finished)' stuck at 1, in the logic of control.redespreader_clock_enable
+            note: survivor 100 (control): rtl/redespreader.sv:136: redespreader.arming_last stuck at 0 in 'arming && arming_last', in the logic of redespreader.issue_limit
+
+Sign-off's bench may not reach inside the design: its ``design`` check
+counts such places (``bench/inside``), and the mutants are simulated on a
+flat netlist that Yosys writes, where no RTL hierarchy is left. So each
+survivor got one of two answers. Where the specification allows a case at
+the ports, it went into ``tb/despreader_tb.sv`` and counts in sign-off.
+Where nothing at the ports can differ, an assertion on the RTL's own state
+went into ``tb/despreader_probe_tb.sv``, a wrapper that instantiates the
+unchanged bench and names registers inside its ``dut``. Only
+``tb/rtl_probes.py`` compiles that wrapper, on the RTL, with the kit's SRAM
+models and functional models of the four kit cells in ``tb/kit_cells.sv``,
+and runs every bench run of ``design.json`` through it. Sign-off never
+compiles it, and no netlist run (``gatesim``, the mutants) sees it, so the
+probes do not count in the score below. They run on request only
+(``python3 tb/rtl_probes.py``), since the Makefile's ``ci`` target does not
+call them yet.
+
+Parity check in a clear cycle (mutant 20)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a cycle that clears an accumulator the register is not read, and the
+clear writes a fresh sum and parity at the next edge. In a burst with
+contiguous beats every clear after the first also loads the dump register,
+which checks the register anyway, and every earlier inconsistency has been
+flagged by then. Only the first clear of a burst reads nothing, and the
+register then holds the end of the previous burst, whose parity is right
+unless that burst was cut short inside a sub-block.
+
+The ``inject`` run now builds that case at the ports, for each of the 16
+accumulators in turn. A filler burst is started with ``INJECT`` on the
+predicted parity of one accumulator and given 21 adds in its first
+sub-block (one beat more for a hypothesis of positive chip offset, which
+starts adding a beat later). Each add inverts the predicted parity once, so
+after an odd count it is wrong. ``rst_n`` then abandons the burst before any
+later cycle reads the register, ``ERROR`` must read 1, and ``INJECT``,
+``ERROR`` and ``IRQ_STATUS`` are cleared. A second filler burst starts with
+``INJECT`` clear, and ``ERROR``, ``IRQ_STATUS.PARITY`` and ``parity_err``
+must stay 0. This is the bench's reading of the specification, which
+confines an injection to the bursts that start while it is enabled
+(Despreader bank section): the second burst has no injection and no fault
+of its own, and the register left by the first is cleared at its first
+chip, not read. The run grew from 31,029 to 33,247 cycles. On mutant 20 it
+fails in sign-off::
+
+    20,all,caught,"test=inject,seed=1","rtl/hypothesis_correlator.sv:27: ..."
+    BENCH FAIL burst after one with predicted parity injected into hypothesis 4 rail 0: register 0x028 reads 0x00000001, expected 0x00000000 (mask 0xffffffff)
+
+The probes add the disturbance that the plain description asks for: in
+every cycle that clears an accumulator without loading its dump, the stored
+parity (``operand_parities``) of every accumulator is inverted by a force
+that is released at once, so the value stands until the edge writes the
+register. The bench's own checks must then see no error. On the RTL the
+runs pass with 16 inversions per burst (780 in ``stress``, whose input gaps
+separate clears from dumps). With the same fault made by hand (the
+register check of hypothesis 4, rail 0, taken as ``add | load_dump``)
+11 of 12 runs fail, ``registers`` having no burst::
+
+    FAIL test=workload (0.0 s) BENCH FAIL fabric edge 50: parity_err high with no error injected
+
+Unit clock enables (mutants 5, 22 and 91)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 5 inverts the reset of the enable registers, so every unit clock runs
+outside reset. Mutants 22 (the re-despreader gate's test enable inverted) and
+91 (its enable stuck at 1) keep the re-despreader's clock running. A unit
+whose clock runs while it is idle holds its outputs, so no port shows any of
+them.
+
+The probes judge each unit clock at every ``clk`` edge, on the values that
+the edge samples. The busy times come from the starts and dones between the
+units, not from the enables: the bank from the edge that takes
+``burst_start`` to the edge at which the estimator's done is seen (the bank
+holds ``K``, which the estimator reads), the estimator from its start to its
+done, and the re-despreader from its start to its done. A done counts from
+the second edge after the start, since a done left high by the previous run
+falls only when the unit takes the start. The clock must run at every busy
+edge and at every edge of the internal ``rst_n`` after the first, so that
+each unit takes the reset, and must stop at every other edge. The first
+edge of a reset and the first after it are not judged, because the enables
+are registered. The faults below were made by hand in a copy of ``rtl/``
+and run with ``tb/rtl_probes.py --rtl COPY``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs failed
+     - First failing line
+   * - enable reset inverted (mutant 5)
+     - 12 of 12
+     - ``probe: cycle 3: bank clock stopped while the bank is busy or in reset``
+   * - re-despreader test enable inverted (mutant 22)
+     - 12 of 12
+     - ``probe: cycle 20: re-despreader clock ran while the re-despreader is idle``
+   * - re-despreader enable stuck at 1 (mutant 91)
+     - 12 of 12
+     - ``probe: cycle 20: re-despreader clock ran while the re-despreader is idle``
+   * - estimator enable stuck at 1
+     - 2 of 2 tried
+     - ``probe: cycle 20: estimator clock ran while the estimator is idle``
+   * - bank enable stuck at 1
+     - 1 of 1 tried
+     - ``probe: cycle 20: bank clock ran while the bank is idle``
+   * - bank enable dropped in the estimator's run
+     - 1 of 2 tried
+     - ``probe: cycle 1135: bank clock stopped while the bank is busy or in reset``
+
+Pending flag of the bank (mutant 28)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant is on hypothesis 1: its pending flag is no longer cleared when
+its dump is written, and is cleared instead while the writer waits at
+hypothesis 1 with nothing to write. Hypotheses 0 and 1 form one group, whose
+dump loads both dump registers and sets both flags in the same cycle. The
+writer takes the hypotheses in order, so it reaches 1 only after writing 0,
+which needs a fresh flag of 0, and in that cycle the flag of 1 has been set
+again by the same dump. A stale flag of 1 is therefore never read where the
+correct one would be 0, and the writes are the same in every cycle, with
+any input gaps. The same holds for every odd hypothesis, whose group
+partner is written just before it.
+
+A trace of the workload run with the fault made by hand shows the flag of
+hypothesis 1 staying high after its write, while the writer waits for
+hypothesis 0 of the next sub-block, and the next writes falling on the same
+cycles (bit 1 of ``pending``)::
+
+    rtl:    cycle 128 group_dumped 0100 pending 00001110 write_now 1 write_hypothesis 1 write_block 0
+    rtl:    cycle 129 group_dumped 1000 pending 00111100 write_now 1 write_hypothesis 2 write_block 0
+    mutant: cycle 129 group_dumped 1000 pending 00111110 write_now 1 write_hypothesis 2 write_block 0
+    mutant: cycle 158 group_dumped 0001 pending 00000010 write_now 0 write_hypothesis 0 write_block 1
+    mutant: cycle 160 group_dumped 0100 pending 00001110 write_now 1 write_hypothesis 1 write_block 1
+
+Every write into ``K`` (cycle, address and data) of the ``workload``,
+``stress``, ``resets`` and ``gap`` runs was listed for both and the lists
+are identical (1,024, 768, 2,304 and 256 writes). ``K``, the energies and
+the packet therefore cannot differ, and no case at the ports can show the
+fault. The probes count, for each hypothesis, the dumps loaded into its
+dump register and the dumps that the writer takes, and require the pending
+flag to be set exactly while one is waiting, and no dump to be taken twice.
+With the fault, 11 of 12 runs fail (``registers`` has no burst)::
+
+    FAIL test=workload (0.0 s) BENCH FAIL probe: cycle 129: pending flag of hypothesis 1 is 1 after 1 dumps and 1 writes
+
+Re-despreader's last sample (mutant 100)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``arming_last`` stuck at 0 the issue bound is never narrowed to the
+last window of symbol 127, so the unit issues samples up to the widest
+bound, ``6143 + d* + PROMPT_LIMIT``, which is up to ``2 PROMPT_LIMIT``
+samples past the last one that a symbol uses (three in the workload's
+first burst). The extra samples reach no correlator set and the extra
+buffer reads feed nothing, so no port changes. The probes record the end of every correlator window
+that the unit arms and the index of every sample that it issues, and
+require at its done that the last sample issued is the end of the last
+window. With the fault, 11 of 12 runs fail::
+
+    FAIL test=workload (0.1 s) BENCH FAIL probe: cycle 10286: the re-despreader's last sample is 6142, its last window ends at sample 6139
+
+AXI4-Lite outputs on the fabric clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's assertion that AXI4-Lite outputs change only at the modelled
+fabric clock's rising edges (design review R7) had no failing run on
+record. In a copy of the RTL with ``clk_lite_en`` taken through a
+flip-flop of ``clk`` before the lite clock gate, it fails at once in the
+``workload`` and ``registers`` runs::
+
+    FAIL test=workload (0.0 s) BENCH FAIL AXI4-Lite output changed at 286.659 ns, off the fabric clock's rising edge at 273.326 ns
+
+Result
+------
+
+``signoff run signoff/despreader.toml -j 4 --only lock,design,bench,coverage,mutants``
+on the bench of this change, 176 s of wall time::
+
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        15 of 15 items passed, 25 s
+    PASS  coverage     3 of 3 items passed, 26 s
+            pass lines: 99.599 % (at least 90), 1740 of 1747 covered
+            pass branches: 99.523 % (at least 90), 1044 of 1049 covered
+    PASS  mutants      2 of 2 items passed, 175 s
+            pass all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+            pass control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - All modules (26 of 30 needed)
+     - Control (14 of 20 needed)
+     - Survivors
+   * - commit ``421bcd7``
+     - 26 (86.7%)
+     - 18 (90%)
+     - 5, 20, 22, 28, 91, 100
+   * - stale parity sequence in ``inject``
+     - 27 (90%)
+     - 18 (90%)
+     - 5, 22, 28, 91, 100
+
+The five that remain are survivors of sign-off's draw, each with its
+reason, and each fails the probes on the RTL:
+
+- 5, 22 and 91 only keep a unit's clock running, which changes no port.
+  A power run would see them.
+- 28 leaves a pending flag set that is never read while it differs, so
+  nothing at the ports or in ``K`` changes.
+- 100 issues samples, and reads buffer words, that no symbol uses, so
+  nothing at the ports changes.
+
+The changed bench also passed ``gatesim`` (``--only gatesim``, 193 s of
+wall time), on a synthesized netlist and final database of revision A from
+an earlier build of the same RTL, copied into this run's build folder::
+
+    PASS  gatesim      24 of 24 items passed, 191 s
+            pass synth/test=inject,seed=1: passes from seed1, seed2, seed3, ones
+            pass final/test=inject,seed=1: passes from seed1, seed2, seed3, ones
+
+Not covered: the probes run on the RTL only and from zeroed registers
+(Verilator's default), never on a netlist or from a random start, and no
+target of the Makefile runs them yet. The fault copies of ``rtl/`` used
+above were made by hand for these runs and are not kept in the repository;
+each is the one-line change that its row or paragraph names.
