@@ -72,10 +72,13 @@ Parity check in a clear cycle (mutant 20)
 In a cycle that clears an accumulator the register is not read, and the
 clear writes a fresh sum and parity at the next edge. In a burst with
 contiguous beats every clear after the first also loads the dump register,
-which checks the register anyway, and every earlier inconsistency has been
-flagged by then. Only the first clear of a burst reads nothing, and the
-register then holds the end of the previous burst, whose parity is right
-unless that burst was cut short inside a sub-block.
+which checks the register anyway. After an input gap a clear can come
+without a dump, but the register has held still since its dump, which
+checked it. Only the first clear of a burst follows no check, and the
+register then holds the end of the previous burst. Its parity is right
+unless that burst had a check carry injected (which changes the predicted
+parity in a way that depends on the data) or was cut short inside a
+sub-block.
 
 The ``inject`` run now builds that case at the ports, for each of the 16
 accumulators in turn. A filler burst is started with ``INJECT`` on the
@@ -112,10 +115,12 @@ Unit clock enables (mutants 5, 22 and 91)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Mutant 5 inverts the reset of the enable registers, so every unit clock runs
-outside reset. Mutants 22 (the re-despreader gate's test enable inverted) and
-91 (its enable stuck at 1) keep the re-despreader's clock running. A unit
-whose clock runs while it is idle holds its outputs, so no port shows any of
-them.
+outside reset, and in reset the enables follow the sequencer, which stops
+the clocks after the first reset edges. Mutants 22 (the re-despreader gate's
+test enable inverted) and 91 (its enable stuck at 1) keep the
+re-despreader's clock running. A unit whose clock runs while it is idle
+holds its outputs, and a unit clocked for the first edges of a reset has
+taken it, so no run of the bench showed any of them.
 
 The probes judge each unit clock at every ``clk`` edge, on the values that
 the edge samples. The busy times come from the starts and dones between the
