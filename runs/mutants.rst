@@ -254,6 +254,13 @@ on the bench of this change, 176 s of wall time::
      - 18 (90%)
      - 5, 22, 28, 91, 100
 
+The same command on the final bench, which differs only by one redundant
+assignment removed, gave the same verdicts and figures (27 of 30, 18 of
+20, the same five survivors, 99.599% of lines and 99.523% of branches) in
+195 s of wall time. Other jobs were loading the machine then, and
+``bench`` took 46 s against 25 s before, with ``rtl_simulation_s`` 2.971
+against 1.859.
+
 The five that remain are survivors of sign-off's draw, each with its
 reason, and each fails the probes on the RTL:
 

@@ -1222,11 +1222,9 @@ module despreader_tb;
         lite_write(IRQ_STATUS, 32'hF);
         expect_register(IRQ_STATUS, 32'h0, "W1C of every bit");
         expect_pins(1'b0, 1'b0, "errors cleared");
-        parity_allowed = 1'b0;
 
         // A burst started with INJECT clear reports no error after a burst that
         // left a register with an inverted parity, in every accumulator
-        parity_allowed = 1'b1;
         for (int hypothesis = 0; hypothesis < case_hypotheses; hypothesis++)
             for (int rail = 0; rail < 2; rail++)
                 stale_parity(hypothesis, rail);
