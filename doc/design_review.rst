@@ -51,7 +51,7 @@ Findings of the plan review
        ``test=offset_max`` (hypothesis 7, ``d = +3``, ``PROMPT_LIMIT`` 3),
        each packet compared word for word with the reference model. In
        ``offset_max`` the re-despreader reads past word 3,071 (the RTL
-       probes saw its last window end at sample 6,147)
+       probes saw its last window end at sample 6,147, in word 3,073)
    * - R3
      - high
      - A 256x32 macro turned by 90 degrees has its met4 supply rails parallel
@@ -60,8 +60,9 @@ Findings of the plan review
        (R0 and MY).
      - ``scripts/check_floorplan.py`` (``make floorplan_check``, part of
        ``make ci``) fails a macro turned by 90 degrees (any orientation but
-       R0, MX, MY and R180); sign-off
-       ``macros`` and ``grid`` passed in the whole sign-off of revision A
+       R0, MX, MY and R180); sign-off ``macros`` and ``grid`` passed in the
+       whole sign-off of the run record *Slew ECO on the repeatable
+       netlist: revision A signed off again*
    * - R4
      - high
      - With buffers every 400 um and macro pins hung on the register taps, a
@@ -72,7 +73,8 @@ Findings of the plan review
      - ``scripts/clock_tree_report.tcl`` on the trial tree (run record
        *Trial clock tree at placement*) and on the extracted final database
        in ``make signoff`` (insertion 3.405 ns, skew 0.402 ns at ss in the
-       last whole sign-off); sign-off ``clocks``
+       run record *Slew ECO on the repeatable netlist: revision A signed
+       off again*); sign-off ``clocks``
    * - R5
      - high
      - In revision B one logic region holding the bank, control,
