@@ -19,7 +19,7 @@ tree_trial: $(foreach corner,$(TREE_CORNERS),$(BUILD_DIR)/reports/6_tree_trial_$
 flow_ci: place floorplan_check
 
 # Sign-off groups that need only the sources
-.PHONY: function early checker xcheck accuracy ci
+.PHONY: function early checker xcheck accuracy probes ci
 function:
 	signoff run signoff/despreader.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
@@ -37,8 +37,13 @@ xcheck: build/a/1_synth.v
 accuracy:
 	python3 model/check_accuracy.py
 
+# Assertions on the RTL's own state (unit clocks, pending flags), which the
+# sign-off bench may not reach
+probes:
+	python3 tb/rtl_probes.py --out build/ci/probes
+
 # The README's test command
-ci: function flow_ci early checker xcheck accuracy
+ci: function flow_ci early checker xcheck accuracy probes
 
 # Sign-off of both revisions from a clean checkout: revision A through its
 # scan stage, whose stitched netlist revision B takes, then both layouts to
