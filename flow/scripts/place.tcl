@@ -172,13 +172,16 @@ foreach inst [$block getInsts] {
 # keep the global placer out of them; legalization and repair may still
 # use them.
 if {$::env(PLACE_CHANNEL_BLOCKAGES)} {
+    set gaps 0
     foreach {name x0 y0 x1 y1} $regions {
-        if {![string match "* gap *" $name]} continue
+        if {![string match "* gap, *" $name]} continue
         set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
             [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
         $blockage setSoft
         puts "soft placement blockage over the $name"
+        incr gaps
     }
+    if {$gaps != 4} { error "soft placement blockages over $gaps gaps, expected 4" }
 }
 
 # Global placement
