@@ -190,14 +190,27 @@ antenna: $(BUILD_DIR)/8_4_antenna.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
-# Hand-off views: GDS, abstract, netlist, the SDC of both modes, and
-# parasitics and a timing model for each corner
+# Hand-off views: GDS, abstract, netlist, and parasitics, a timing model and
+# a stand-alone SDC of each mode for each corner
 export RCX_RULES_$(TYPICAL_CORNER) := nom
 HANDOFF_CORNERS := $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
+HANDOFF_MODES := func shift
 $(BUILD_DIR)/handoff/$(DESIGN)_%.lib: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/scripts/handoff.tcl \
-		flow/constraints/func.sdc flow/constraints/shift.sdc
+		flow/constraints/func.sdc
 	@mkdir -p $(LOGS)
 	HANDOFF_CORNER=$* $(OPENROAD) flow/scripts/handoff.tcl 2>&1 | tee $(LOGS)/10_handoff_$*.log
 
+# The SDCs carry the clock arrivals that the sign-off helper finds on the
+# corner's parasitics, so each mode has one SDC for each corner
+$(BUILD_DIR)/handoff/$(DESIGN)_func_%.sdc: $(BUILD_DIR)/handoff/$(DESIGN)_%.lib flow/scripts/handoff_sdc.tcl \
+		flow/constraints/func.sdc
+	HANDOFF_CORNER=$* HANDOFF_MODE=func $(OPENROAD) flow/scripts/handoff_sdc.tcl 2>&1 | tee $(LOGS)/10_handoff_sdc_func_$*.log
+
+$(BUILD_DIR)/handoff/$(DESIGN)_shift_%.sdc: $(BUILD_DIR)/handoff/$(DESIGN)_%.lib flow/scripts/handoff_sdc.tcl \
+		flow/constraints/shift.sdc
+	HANDOFF_CORNER=$* HANDOFF_MODE=shift $(OPENROAD) flow/scripts/handoff_sdc.tcl 2>&1 | tee $(LOGS)/10_handoff_sdc_shift_$*.log
+
 .PHONY: handoff
-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_DIR)/handoff/$(DESIGN)_$(corner).lib)
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_DIR)/handoff/$(DESIGN)_$(corner).lib \
+	$(foreach mode,$(HANDOFF_MODES),$(BUILD_DIR)/handoff/$(DESIGN)_$(mode)_$(corner).sdc))
+

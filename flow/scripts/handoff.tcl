@@ -26,11 +26,9 @@ set_propagated_clock [all_clocks]
 read_spef $handoff/${name}_$corner.spef
 write_timing_model -library_name ${name}_$corner $handoff/${name}_$corner.lib
 
-# The abstract, netlist, GDS and constraints, once
+# The abstract, netlist and GDS, once; the SDCs come from handoff_sdc.tcl
 if {$corner eq $::env(TYPICAL_CORNER)} {
     write_abstract_lef -bloat_occupied_layers $handoff/$name.lef
     file copy -force $build/final.v $handoff/$name.v
     file copy -force $build/final.gds $handoff/$name.gds
-    file copy -force flow/constraints/func.sdc $handoff/${name}_func.sdc
-    file copy -force flow/constraints/shift.sdc $handoff/${name}_shift.sdc
 }
