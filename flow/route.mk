@@ -214,3 +214,17 @@ $(BUILD_DIR)/handoff/$(DESIGN)_shift_%.sdc: $(BUILD_DIR)/handoff/$(DESIGN)_%.lib
 handoff: $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_DIR)/handoff/$(DESIGN)_$(corner).lib \
 	$(foreach mode,$(HANDOFF_MODES),$(BUILD_DIR)/handoff/$(DESIGN)_$(mode)_$(corner).sdc))
 
+# Each stand-alone SDC against the project's SDC on the same database and
+# parasitics: the worst setup and hold slack from every input and to every
+# output must agree (scripts/check_handoff_sdc.py)
+.PHONY: handoff_check
+handoff_check: handoff
+	status=0; \
+	for mode in $(HANDOFF_MODES); do \
+		for corner in $(HANDOFF_CORNERS); do \
+			python3 scripts/check_handoff_sdc.py $$mode $$corner --sdc $(BUILD_DIR)/handoff/$(DESIGN)_$${mode}_$$corner.sdc \
+				--project-sdc flow/constraints/$$mode.sdc --spef $(BUILD_DIR)/handoff/$(DESIGN)_$$corner.spef \
+				--out $(BUILD_DIR)/reports/handoff_sdc/$${mode}_$$corner || status=1; \
+		done; \
+	done; \
+	exit $$status
