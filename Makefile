@@ -82,6 +82,7 @@ own_checks: $(BUILD_DIR)/final.odb build/a/reports/scan_chains.txt
 			$(OPENROAD) scripts/clock_tree_report.tcl > $(BUILD_DIR)/reports/9_clock_tree_$$corner.log 2>&1 || status=1; \
 		grep '^corner' $(BUILD_DIR)/reports/9_clock_tree_$$corner.log || status=1; \
 	done; \
+	$(MAKE) handoff_check || status=1; \
 	$(MAKE) floorplan_check || status=1; \
 	if [ $(REVISION) = b ]; then $(MAKE) abstracts || status=1; fi; \
 	exit $$status

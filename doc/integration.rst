@@ -11,12 +11,83 @@ Hand-off views
 ``make handoff`` writes the views of a revision (``REVISION=a`` or ``b``)
 into ``build/<revision>/handoff/``: GDS, LEF abstract, Liberty timing models
 for the slow, typical and fast corners, the Verilog netlist, SPEF for the
-three corners, and the SDC of both modes. Each timing model is written in an
+three corners, and an SDC of each mode for each corner
+(``despreader_<mode>_<corner>.sdc``). Each timing model is written in an
 OpenROAD session that has only its own corner loaded, because with several
 corners loaded the fast model takes the slow corner's clock-to-output delays
 and hides hold misses at the top. The models are written from an SDC without
 ``set_driving_cell``, since the writer would otherwise count the port's
 driver into every arc.
+
+The project's SDCs count every port budget from the clock arrival at one
+register near the mean of the tree. The sign-off installation's helper
+``at_mean_arrival`` picks that register on the loaded layout and hands it to
+``set_input_delay`` and ``set_output_delay`` as a reference pin. A chip team
+does not have the helper, so the hand-off SDCs stand alone.
+``flow/scripts/handoff_sdc.tcl`` reads the project's SDC on the final
+database with the corner's hand-off SPEF, as sign-off does, and writes it out
+again with the helper's lines replaced by numbers and by
+``set_propagated_clock``. Every other line is kept as it is. The delays then
+count from the ideal edge of their clock (``-source_latency_included``):
+
+* an input delay adds the register's late arrival to its ``-max`` value and
+  the early arrival to its ``-min`` value,
+* an output delay takes the same arrivals off,
+* on ``clk_lite``, which is generated at the lite clock gate, an output delay
+  also carries the spread between the early and late arrival at the gate,
+  because OpenSTA times a reference pin on a generated clock with the early
+  arrival at the gate and the late tree after it (and the other way round
+  for hold).
+
+A comment line above the budgets names the register of each clock, the
+arrivals, the database and the parasitics. The register and its arrival
+differ by corner (the tree is nearly three times slower at ss_100C_1v60 than
+at ff_n40C_1v95), so an SDC holds only for the timing of its own corner.
+Because the delays include the whole clock latency inside the block, a top
+level that gives ``clk`` a source latency of its own must add it to the
+figures. The figures of revision A's signed-off final database are:
+
+.. list-table:: Clock arrivals in the hand-off SDCs of revision A (ns, early / late)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``
+     - ``clk_lite``
+     - Spread at the lite gate
+     - ``scan_clk``
+   * - ss_100C_1v60
+     - 2.8707 / 3.1729
+     - 2.9533 / 3.2641
+     - 0.2074
+     - 2.8746 / 3.1772
+   * - tt_025C_1v80
+     - 1.6249 / 1.7959
+     - 1.6693 / 1.8450
+     - 0.1181
+     - 1.6268 / 1.7981
+   * - ff_n40C_1v95
+     - 1.0792 / 1.1928
+     - 1.0988 / 1.2144
+     - 0.0771
+     - 1.0802 / 1.1939
+
+For example, the ``s_axis`` inputs have a 5.3 ns budget, so the slow
+corner's SDC gives them ``-max 8.4729`` and ``-min 2.8707``.
+
+``make handoff_check`` reads each hand-off SDC in an OpenROAD session that
+never sources the helper and compares it with the project's SDC on the same
+database and parasitics, by the worst setup and hold slack from every input
+and to every output. On revision A all 400 port checks of each mode agree
+within 0.1 ps at every corner, and no message is printed while the hand-off
+SDC is read. The figures are written to 0.1 ps. The comparison fails when
+one figure is moved by 10 ps (34 port checks differ) and when the SDC still
+sources the helper.
+
+Every timing figure through an SRAM macro is an estimate: in the timing
+models, in the SDCs' checks and in sign-off. The macros have a typical view
+only (tt_025C_1v80), which the SDCs derate by 10% each way at every corner,
+so the slow and fast figures of the paths through them are not
+characterized.
 
 The block is one level, so its flat timing is the sign-off command's own
 timing and no partition needs its own share of the IR-drop budget. The top
