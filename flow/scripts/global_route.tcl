@@ -136,13 +136,11 @@ puts "kept nets over $target ns with a buffer beside their driver: $kept_buffere
 
 # The resizer on the rest, with the margins of the repair after the tree
 # (flow/scripts/cts.tcl); then the new and moved cells are legalized and
-# their nets routed. The resizer puts long-wire buffers on the route, over
-# the macros too, and three of them in revision B lay beyond the legalizer's
-# default reach of 500 sites and 100 rows (DPL-0036), so it gets the
-# placement's reach across, and 110 rows up and down.
+# their nets routed
 repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN) -cap_margin $::env(GROUTE_CAP_MARGIN)
 global_route -start_incremental
-detailed_placement -max_displacement {1600 300}
+move_off_macros
+detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_groute_congestion_repair.rpt
 estimate_parasitics -global_routing
 set misses_repaired [electrical_misses]

@@ -52,3 +52,48 @@ proc macro_place {place} {
     if {![info exists macro_place($place)]} { error "no macro place $place" }
     return $macro_place($place)
 }
+
+# Repair buffers off the macros
+# The resizer places its buffers along the nets' Steiner trees, which cross
+# the macros, where there are no rows. The legalizer then fails on those
+# beyond its reach of 100 rows (DPL-0036, six wire buffers in revision B's
+# tree stage at 26%), and with a reach of 300 um it moved them up to 1.6 mm
+# along the strips, which put 2.6 to 3.3 ns of wire into single stages and
+# left revision A's setup at -14.8 ns after the repair on the global route.
+# So each movable cell whose centre lies over a macro first moves straight
+# up or down to the nearer of the macro's two edges, outside its halo and
+# inside the core, and the legalizer finishes from there.
+proc move_off_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set halo [ord::microns_to_dbu [expr {$::env(MACRO_HALO) + 0.5}]]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach macro $macros {
+            if {$x <= [$macro xMin] || $x >= [$macro xMax] || $y <= [$macro yMin] || $y >= [$macro yMax]} continue
+            set below [expr {[$macro yMin] - $halo - [$master getHeight]}]
+            set above [expr {[$macro yMax] + $halo}]
+            if {$below < [$core yMin]} {
+                set to $above
+            } elseif {$above + [$master getHeight] > [$core yMax]} {
+                set to $below
+            } else {
+                set to [expr {$y - [$macro yMin] < [$macro yMax] - $y ? $below : $above}]
+            }
+            $inst setLocation [$box xMin] $to
+            incr moved
+            break
+        }
+    }
+    puts "cells moved off the macros before legalization: $moved"
+    return $moved
+}
