@@ -1,13 +1,14 @@
 Floorplan
 =========
 
-The block is an east-west rectangle, 2,305.98 x 1,548.64 um in revision A.
+The block is an east-west rectangle, 2,305.06 x 1,622.08 um in revision A
+and 2,305.06 x 1,540.98 um in revision B.
 Nine SRAM macros cover three quarters of the core, and signals may use only
 met1 to met4, which the macros obstruct completely. So the floorplan is
 mostly the arrangement of the macros, and every net must find its way
-through the free area between them. The figures below come from the
-placement of this arrangement (``make place``); the placement picture is
-``figures/placement_a.png``.
+through the free area between them. The macro and region figures below come
+from the placement of this arrangement at the earlier 30% outline (``make
+place``); the placement picture is ``figures/placement_a.png``.
 
 .. image:: figures/placement_a.png
    :width: 100%
@@ -17,38 +18,72 @@ Outline
 
 Starting utilization is the standard-cell area of the scan netlist at the
 floorplan, before taps, tree and repair, over the core area that the macros
-leave free. The specification asks for about 40%, but at 40% the block does
-not route on met1 to met4: the global route overflowed by 1,863 and the
-detailed route stalled near 12,000 markers (run record of the route). A
-later trial at 40% with the placement spread (density 0.52, the minimum
-feasible there being about 0.49) still overflowed by 3,407, 2,250 of it on
-met2 in the strips between the macro rows; on the flow of commit ``4acc1ee``
-it overflowed by 1,637 at 40% and by 777 at 35% (``runs/closure_b.rst``). At
-30% the global route leaves an
-overflow of 47 to 164 (88 in the whole run) and the detailed route ends clean, so the outline is
-drawn at 30%, which misses the specification's figure:
+leave free. The specification asks for about 40% in revision A, which is
+about 47% in revision B, but neither revision routes there on met1 to met4.
+Every column of the core stacks three macros (1,249.6 um of height), so
+the two strips between the rows share what is left. The routing-demand
+count (``runs/route_demand.rst``) found that the west column needs about 245
+to 280 um of strip height together, against 202 um in revision A and about
+128 um in revision B at 40%. Revision B, which gives up the north 5% of the
+die, therefore bounds the outline of both revisions
+(``runs/outline_b.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision A's outline
+     - Revision B's strips together
+     - Revision B's global route overflow
+   * - 40%, 1.5:1
+     - about 128 um
+     - not routed (the macro arrangements overflowed by 18,382 and more)
+   * - 30%, 1.5:1
+     - 175 um
+     - 8,775 (6,863 on the RTL of the half-bin fix)
+   * - 27%, 1.45:1
+     - 230 um
+     - 384
+   * - 26%, 1.43:1
+     - 244 um
+     - 152
+
+Three arrangements of the macros were tried: the plan's (overflow 65,205 in
+revision A at 40%), the present one, and the third below, which moved the
+overflow of revision B at 30% but did not remove it. So the outline is
+drawn at 26% and with the width of the earlier 30% outline, which is the
+highest utilization at which revision B's global route left a scattered
+overflow like the ones that the detailed route cleared in revision A. Both
+revisions are built there from one stitched netlist:
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Value
-   * - cell area of the scan netlist (whole run of the flow of commit
-       ``50f558a``, ``build/a/outline.tcl``)
-     - 315,204 um2
+     - Revision A
+     - Revision B
+   * - cell area of the scan netlist at the floorplan
+     - 315,976 um2
+     - the same netlist
    * - macro area (seven 683.1 x 416.54, two 479.78 x 397.5)
      - 2,373,194 um2
-   * - core area, macros + cells / 0.30
-     - 3,421,388 um2
-   * - core at 1.5:1
-     - 2,266.42 x 1,509.60 um
+     - 2,373,194 um2
+   * - core
+     - 2,265.50 x 1,583.04 um (1.43:1)
+     - 2,265.50 x 1,493.28 um (1.52:1)
    * - die, with a margin of about 20 um
-     - 2,305.98 x 1,548.64 um
-   * - starting utilization, revision A
-     - 30.0% (specification: about 40%)
+     - 2,305.06 x 1,622.08 um, 3,738,990 um2
+     - 2,305.06 x 1,540.98 um, 3,552,050 um2
+   * - starting utilization (specification: about 40% and 47%)
+     - 26.0%
+     - 31.3%
+
+The specification asks for an aspect ratio of about 1.5:1. Revision B's
+core is 1.52:1 and revision A's 1.43:1, since revision A keeps revision B's
+width and adds the north strip. Both dies are larger than the
+specification's goal of 3,350,000 um2, which is the 40% outline.
 
 Three 512x32 macros side by side take 2,049.3 um, so a row spans the core
-with two gaps of 55 to 62 um and a west channel of 97 um beside the rows,
+with two gaps of about 60 um and a west channel of about 95 um beside the rows,
 where the reset, enable and scan pins enter.
 
 Macros
