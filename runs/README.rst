@@ -327,6 +327,78 @@ otherwise; area is the standard-cell area without fill.
      - 1,637, 8,775
      -
      -
+   * - :doc:`third_arrangement` (payload south, revision A at 30%)
+     - 59fb844
+     - global route
+     -
+     -
+     -
+     - 42
+     -
+     -
+   * - :doc:`third_arrangement` (payload south, revision B at 30%)
+     - 59fb844
+     - global route
+     -
+     -
+     -
+     - 4,719
+     -
+     -
+   * - :doc:`third_arrangement` (payload south, revision A at 40%)
+     - 59fb844
+     - global route
+     -
+     -
+     -
+     - 6,058
+     -
+     -
+   * - :doc:`third_arrangement` (payload south, revision B at 40%)
+     - 59fb844
+     - tree (DPL-0036)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`third_arrangement` (rows, revision A at 30%)
+     - 59fb844
+     - global route
+     -
+     -
+     -
+     - 35
+     -
+     -
+   * - :doc:`third_arrangement` (rows, revision B at 30%)
+     - 59fb844
+     - global route
+     -
+     -
+     -
+     - 6,863
+     -
+     -
+   * - :doc:`outline_b` (revision B at 27%, aspect 1.45)
+     - 2ee8326
+     - global route
+     - -1.830
+     -
+     -
+     - 384
+     -
+     -
+   * - :doc:`outline_b` (revision B at 26%, aspect 1.43)
+     - 2ee8326
+     - detailed route
+     - -1.214
+     -
+     -
+     - 152
+     -
+     -
    * - :doc:`clock_tree_trial`
      - 7fbdb7c
      - trial tree
