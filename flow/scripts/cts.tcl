@@ -30,7 +30,7 @@ if {$::env(CTS_STEP) eq "hold"} {
     estimate_parasitics -placement
     report_worst_slack -min -digits 3
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
-    move_off_macros
+    move_onto_rows
     detailed_placement
     check_placement -verbose
     global_connect
@@ -534,7 +534,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 40 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_NS) -repair_tns 100
-move_off_macros
+move_onto_rows
 detailed_placement
 check_placement -verbose
 global_connect

@@ -139,7 +139,7 @@ puts "kept nets over $target ns with a buffer beside their driver: $kept_buffere
 # their nets routed
 repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN) -cap_margin $::env(GROUTE_CAP_MARGIN)
 global_route -start_incremental
-move_off_macros
+move_onto_rows
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_groute_congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -53,24 +53,24 @@ proc macro_place {place} {
     return $macro_place($place)
 }
 
-# Repair buffers off the macros
+# Repair buffers onto the rows
 # The resizer places its buffers along the nets' Steiner trees, which cross
-# the macros, where there are no rows. The legalizer then fails on those
-# beyond its reach of 100 rows (DPL-0036, six wire buffers in revision B's
-# tree stage at 26%), and with a reach of 300 um it moved them up to 1.6 mm
-# along the strips, which put 2.6 to 3.3 ns of wire into single stages and
-# left revision A's setup at -14.8 ns after the repair on the global route.
-# So each movable cell whose centre lies over a macro first moves straight
-# up or down to the nearer of the macro's two edges, outside its halo and
-# inside the core, and the legalizer finishes from there.
-proc move_off_macros {} {
+# the macros and the channels without rows. The legalizer then fails on
+# those beyond its reach of 100 rows (DPL-0036, six wire buffers in revision
+# B's tree stage at 26%), and with a reach of 300 um it moved them up to
+# 1.6 mm along the strips, which put 2.6 to 3.3 ns of wire into single
+# stages. So each movable cell that stands on no row first moves to the
+# nearest point of a row, and the legalizer finishes from there.
+proc move_onto_rows {} {
     set block [ord::get_db_block]
-    set core [$block getCoreArea]
-    set halo [ord::microns_to_dbu [expr {$::env(MACRO_HALO) + 0.5}]]
-    set macros {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+    set height 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
     }
+    set bottoms [lsort -integer [dict keys $spans]]
+    set first [lindex $bottoms 0]
     set moved 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -78,22 +78,30 @@ proc move_off_macros {} {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        foreach macro $macros {
-            if {$x <= [$macro xMin] || $x >= [$macro xMax] || $y <= [$macro yMin] || $y >= [$macro yMax]} continue
-            set below [expr {[$macro yMin] - $halo - [$master getHeight]}]
-            set above [expr {[$macro yMax] + $halo}]
-            if {$below < [$core yMin]} {
-                set to $above
-            } elseif {$above + [$master getHeight] > [$core yMax]} {
-                set to $below
-            } else {
-                set to [expr {$y - [$macro yMin] < [$macro yMax] - $y ? $below : $above}]
+        set on_row 0
+        set bottom [expr {$first + ($y - $first) / $height * $height}]
+        if {$y >= $first && [dict exists $spans $bottom]} {
+            foreach span [dict get $spans $bottom] {
+                if {$x >= [lindex $span 0] && $x < [lindex $span 1]} { set on_row 1 }
             }
-            $inst setLocation [$box xMin] $to
-            incr moved
-            break
         }
+        if {$on_row} continue
+        set best ""
+        foreach bottom $bottoms {
+            set dy [expr {abs($bottom + $height / 2 - $y)}]
+            if {$best ne "" && $dy >= [lindex $best 0]} continue
+            foreach span [dict get $spans $bottom] {
+                lassign $span x0 x1
+                set width [$master getWidth]
+                set to_x [expr {min(max([$box xMin], $x0), $x1 - $width)}]
+                set cost [expr {$dy + abs($to_x - [$box xMin])}]
+                if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $to_x $bottom] }
+            }
+        }
+        if {$best eq ""} { error "no row for [$inst getName]" }
+        $inst setLocation [lindex $best 1] [lindex $best 2]
+        incr moved
     }
-    puts "cells moved off the macros before legalization: $moved"
+    puts "cells moved onto the rows before legalization: $moved"
     return $moved
 }
