@@ -397,7 +397,7 @@ otherwise; area is the standard-cell area without fill.
      -
      -
      - 152
-     -
+     - 0
      -
    * - :doc:`clock_tree_trial`
      - 7fbdb7c

@@ -66,8 +66,15 @@ Detailed route of revision B at 26%
 -----------------------------------
 
 The detailed route from the 26% global route (``ROUTE_THREADS=6``) went
-from 52,465 markers after the first pass to 1,032 after the tenth. Its end
-is given in the closure record of the 26% outline.
+from 52,465 markers after the first pass to 1,032 after the tenth and ended
+clean after 21 passes, in 1 h 43 min::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    router markers after the last round: 0
+
+So revision B routes at this outline, on the RTL before the half-bin fix
+and the flow of ``2ee8326``. The closure runs of both revisions at 26% on
+the present RTL are in :doc:`closure_g`.
 
 Not run: revision B's detailed route at 27%, any outline between 26% and
 27%, and aspect ratios other than those that keep the width.
