@@ -94,8 +94,16 @@ foreach inst $south_row { set row_width [expr {$row_width + [width $inst]}] }
 set span [expr {$core_right - $core_left - $row_width < 14.0}]
 
 # Rows
+# Revision A is revision B plus the north strip: the north row stands under
+# revision B's north edge in both, and revision A's strip above it keeps no
+# rows and carries only the burst detector's pin wires. With strips of its
+# own, a third taller than revision B's at the 26% outline, revision A's
+# placer spread the re-despreader round B5 into the north strip (one repair
+# buffer above B5 drove 11 loads below it through 1 pF), and its setup on
+# the global route fell to -10.5 ns.
+source $build/outline.tcl
 set west_south [place_row $south_row {MX MX MX} $core_bottom $span]
-set north_y [expr {$core_top - [height $bank]}]
+set north_y [expr {min($core_top, $outline(core_top_b)) - [height $bank]}]
 set west_north [place_row $north_row {R0 R0 R0} $north_y $span]
 
 # Middle band
@@ -134,6 +142,8 @@ proc grid_shift {edge low} {
     if {$shift <= 200 || $shift >= $gcell - 200} { return 0 }
     return [list $shift [expr {$shift - $gcell}]]
 }
+# Both revisions move their macros alike, below revision B's north edge
+set top_b [ord::microns_to_dbu $outline(core_top_b)]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -147,7 +157,7 @@ foreach inst [$block getInsts] {
     set y_options [expr {$data eq "south" ? [grid_shift [$box yMin] 1] : [grid_shift [$box yMax] 0]}]
     set moves {}
     foreach {axis options low high} [list x $x_options [expr {[$core xMin] - [$box xMin]}] [expr {[$core xMax] - [$box xMax]}] \
-            y $y_options [expr {[$core yMin] - [$box yMin]}] [expr {[$core yMax] - [$box yMax]}]] {
+            y $y_options [expr {[$core yMin] - [$box yMin]}] [expr {min([$core yMax], $top_b) - [$box yMax]}]] {
         set best ""
         foreach shift $options {
             if {$shift < $low || $shift > $high} continue
@@ -173,7 +183,6 @@ set strap_step [ord::microns_to_dbu [expr {$::env(STRAP_MET5_PITCH) / 2.0}]]
 set strap_first [expr {[$core yMin] + [ord::microns_to_dbu $::env(STRAP_MET5_OFFSET)] - $strap_width / 2}]
 set strap_margin [ord::microns_to_dbu 0.3]
 set pdn_halo [ord::microns_to_dbu 2.0]
-source $build/outline.tcl
 set strap_count [expr {2 * (int(floor(($outline(core_top_b) - $core_bottom - $::env(STRAP_MET5_OFFSET) \
     - $::env(STRAP_MET5_PITCH) / 2.0 - $::env(STRAP_WIDTH)) / $::env(STRAP_MET5_PITCH))) + 1)}]
 proc in_strap {y} {
@@ -207,7 +216,7 @@ foreach inst [$block getInsts] {
         foreach move [list [expr {5 * $step}] [expr {-5 * $step}]] {
             set y_min [expr {[$box yMin] + $move}]
             set y_max [expr {[$box yMax] + $move}]
-            if {$y_min < [$core yMin] || $y_max > [$core yMax]} continue
+            if {$y_min < [$core yMin] || $y_max > min([$core yMax], $top_b)} continue
             set clash 0
             foreach y [supply_ends $inst $y_min $y_max] {
                 if {[in_strap $y]} { set clash 1 }
