@@ -142,11 +142,47 @@ Revisions
 ---------
 
 Revision B gives up a strip of 5% of the outline's height along the north
-edge, for the larger burst detector of the next stepping. It uses revision
-A's stitched netlist, with its chains; the buffers that revision A's
-placement repair added are removed, and revision B's own repair buffers its
-nets again. The north pins move down with the edge in the same
-order, and the east, south and west pins and the clock pin keep their
-coordinates. No pin of either revision lies in the top 5% of revision A's
-outline, and the met5 straps start from the south edge with the same pitch
-and offset in both.
+edge, for the larger burst detector of the next stepping. Both revisions are
+built from one stitched netlist, with its chains; the buffers that revision
+A's placement repair added are removed, and revision B's own repair buffers
+its nets again. The macros stand in the same places in both, under revision
+B's north edge, so revision A is revision B plus an empty north strip of
+81.10 um that carries only the burst detector's pin wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - die
+     - 2,305.06 x 1,622.08 um
+     - 2,305.06 x 1,540.98 um
+   * - core (margin about 20 um)
+     - 2,265.50 x 1,583.04 um
+     - 2,265.50 x 1,493.28 um
+   * - north pins (``s_axis_*``, met2)
+     - on the north edge, over the north row's west gap
+     - the same x, 81.10 um lower with the edge, in the same order
+   * - east (``m_axis_*``), west (resets, ``clk_lite_en``, scan) pins, met3
+     - 30 um above the south row; west pins 30 um above the clock
+     - identical coordinates
+   * - south pins (``s_axil_*``, ``irq``, ``parity_err``), met2
+     - under the south row's west gap
+     - identical coordinates
+   * - ``clk``, met3
+     - west edge, 20 um above the south row's bottom
+     - identical coordinates
+   * - met5 supply straps (the supply pins)
+     - 27 ``VPWR`` and 27 ``VGND``, 1.6 um wide, every 27.2 um from
+       y = 46.24 to 1,487.84 um, fed at both ends (108 points)
+     - identical
+
+No pin of either revision lies in the top 5% of revision A's outline.
+Revision B's abstract is held to revision A's by
+``scripts/compare_abstracts.py`` (east, south and west pins, the clock pin
+and the supply pins identical, the north pins lower by the height
+difference in the same order), which ``make signoff`` runs on the routed
+abstracts, and its sign-off configuration has a ``[frozen]`` table against
+revision A's final database (ports, logic, pins and their order, the north
+pins excepted).
