@@ -178,6 +178,9 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/scripts/stream_gds.py
 	$(PYTHON_EXE) flow/scripts/stream_gds.py $(BUILD_DIR)/final.def $@ 2>&1 | tee $(LOGS)/9_gds.log
 
 # Picture of the routed block
+$(BUILD_DIR)/8_route.png: $(BUILD_DIR)/8_route.odb flow/scripts/picture.py
+	$(PYTHON_EXE) flow/scripts/picture.py $(BUILD_DIR)/8_route.def $@ routed
+
 $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb flow/scripts/picture.py
 	$(PYTHON_EXE) flow/scripts/picture.py $(BUILD_DIR)/final.def $@ routed
 
