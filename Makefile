@@ -46,21 +46,22 @@ probes:
 ci: function flow_ci early checker xcheck accuracy probes
 
 # Sign-off of both revisions from a clean checkout: revision A through its
-# scan stage, whose stitched netlist revision B takes, then both layouts to
-# GDS and their views side by side, then on each revision the command in both
-# modes at every corner and the project's own scripts. Revision B's frozen
-# items and abstract are judged against revision A's. Every item runs, and
-# the target fails if any failed. signoff_revision does one revision
-# (REVISION=a or b) whose layout is built.
+# scan stage, whose stitched netlist revision B takes, then revision B's
+# layout to GDS and its views, then revision A's, which is revision B's last
+# ECO database with the north strip added (flow/scripts/grow_north.tcl), then
+# on each revision the command in both modes at every corner and the
+# project's own scripts. Revision B's frozen items and abstract are judged
+# against revision A's. Every item runs, and the target fails if any failed.
+# signoff_revision does one revision (REVISION=a or b) whose layout is built.
 .PHONY: signoff signoff_revision own_checks power_sources
 signoff:
 	$(MAKE) REVISION=a BUILD_DIR=build/a build/a/5_1_scan.v
 	@mkdir -p build/a/logs build/b/logs
 	status=0; \
-	$(MAKE) REVISION=a BUILD_DIR=build/a gds handoff > build/a/logs/make_layout.log 2>&1 & layout_a=$$!; \
-	$(MAKE) REVISION=b BUILD_DIR=build/b gds handoff > build/b/logs/make_layout.log 2>&1 & layout_b=$$!; \
-	wait $$layout_a || { status=1; tail -20 build/a/logs/make_layout.log; }; \
-	wait $$layout_b || { status=1; tail -20 build/b/logs/make_layout.log; }; \
+	$(MAKE) REVISION=b BUILD_DIR=build/b gds handoff > build/b/logs/make_layout.log 2>&1 \
+		|| { status=1; tail -20 build/b/logs/make_layout.log; }; \
+	$(MAKE) REVISION=a BUILD_DIR=build/a gds handoff > build/a/logs/make_layout.log 2>&1 \
+		|| { status=1; tail -20 build/a/logs/make_layout.log; }; \
 	$(MAKE) REVISION=a BUILD_DIR=build/a signoff_revision || status=1; \
 	$(MAKE) REVISION=b BUILD_DIR=build/b signoff_revision || status=1; \
 	exit $$status

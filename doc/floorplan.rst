@@ -82,6 +82,20 @@ core is 1.52:1 and revision A's 1.43:1, since revision A keeps revision B's
 width and adds the north strip. Both dies are larger than the
 specification's goal of 3,350,000 um2, which is the 40% outline.
 
+Revision A is built from revision B's layout. Placed and routed in its own
+outline, revision A's global route overflowed by 770, over ``F1`` (475) and
+``B0`` (266), where revision B's, from the same stitched netlist and the same
+macro places, overflowed by 157; the two placements differ only by the
+placer's path, and revision A's detailed route still had 1,625 markers after
+eleven passes, against revision B's clean route after thirteen
+(``runs/closure_g.rst``). So revision A is revision B's last ECO database
+with the die and core grown north by the strip, the burst detector's pins
+moved up with the edge at the same x and in the same order, and their 35
+nets routed again (``flow/scripts/grow_north.tcl``). The strip holds no
+rows, no cells and no supply straps: the met4 and met5 straps stop under
+revision B's north edge in both revisions, and the cells, tree, wires and
+timing repairs are revision B's.
+
 Three 512x32 macros side by side take 2,049.3 um, so a row spans the core
 with two gaps of about 60 um and a west channel of about 95 um beside the rows,
 where the reset, enable and scan pins enter.

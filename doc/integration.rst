@@ -145,9 +145,12 @@ Revision B gives up a strip of 5% of the outline's height along the north
 edge, for the larger burst detector of the next stepping. Both revisions are
 built from one stitched netlist, with its chains; the buffers that revision
 A's placement repair added are removed, and revision B's own repair buffers
-its nets again. The macros stand in the same places in both, under revision
-B's north edge, so revision A is revision B plus an empty north strip of
-81.10 um that carries only the burst detector's pin wires.
+its nets again. Revision A is revision B's layout with an empty north strip
+of 81.10 um added (``flow/scripts/grow_north.tcl``): the same cells, places,
+clock tree, wires and supply straps, with the burst detector's 35 pins moved
+up with the edge and only their nets routed again. So both revisions have
+the same netlist, and the clock and timing figures of the two differ only on
+those pins' paths.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +181,8 @@ B's north edge, so revision A is revision B plus an empty north strip of
        y = 46.24 to 1,487.84 um, fed at both ends (108 points)
      - identical
 
-No pin of either revision lies in the top 5% of revision A's outline.
+Apart from revision A's north pins on its own edge, no pin of either
+revision lies in the top 5% of revision A's outline.
 Revision B's abstract is held to revision A's by
 ``scripts/compare_abstracts.py`` (east, south and west pins, the clock pin
 and the supply pins identical, the north pins lower by the height

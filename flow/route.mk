@@ -18,8 +18,9 @@ export GROUTE_KEPT_BUFFER := sky130_fd_sc_hd__buf_8
 # one round after 25, so the repair is left to the rounds after the detailed
 # route (ANTENNA_ROUNDS) until the congestion is lower.
 export ANTENNA_ITERATIONS := 0
-# Both revisions route side by side in make signoff, so each takes about half
-# the machine. The route repeats exactly only at one thread count.
+# The route repeats exactly only at one thread count. Seven served when both
+# revisions routed side by side, each on about half the machine, and stays,
+# so that revision B's route repeats the one that runs/closure_g.rst records.
 export ROUTE_THREADS := 7
 # The detailed route runs to the router's own limit of rounds and stops
 # early once it is clean. At the former placement density of 0.62 it stalled
@@ -164,7 +165,9 @@ $(BUILD_DIR)/8_7_eco_hold_fast.odb: $(STAMPS)/eco_hold_fast
 	$(call stage,eco_hold_fast,8_7_eco_hold_fast)
 
 # 9 Final database, netlist and GDS
-export FINAL_INPUT := 8_7_eco_hold_fast
+# Revision A's final database is revision B's with the north strip added
+# (below); revision B's is its last ECO
+export FINAL_INPUT := $(if $(filter a,$(REVISION)),8_8_grow,8_7_eco_hold_fast)
 export LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 export KIT
 
@@ -173,6 +176,26 @@ $(STAMPS)/final: $(BUILD_DIR)/$(FINAL_INPUT).odb flow/scripts/load.tcl flow/scri
 
 $(BUILD_DIR)/final.odb: $(STAMPS)/final
 	$(call stage,final,9_final)
+
+# Revision A is revision B plus the north strip: revision B's last ECO
+# database with the die grown north and the burst detector's pins moved up
+# with the edge, their nets routed again (flow/scripts/grow_north.tcl).
+# Revision A's own layout in its own outline overflowed the global route
+# over F1 and B0 where revision B's did not (runs/closure_g.rst).
+ifeq ($(REVISION),a)
+export GROW_INPUT := build/b/8_7_eco_hold_fast.odb
+build/b/8_7_eco_hold_fast.odb:
+	$(MAKE) REVISION=b BUILD_DIR=build/b $@
+
+$(STAMPS)/grow: $(GROW_INPUT) $(BUILD_DIR)/outline.tcl $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/grow_north.tcl FORCE
+	$(call stamp,GROW_INPUT DIODE_CELL SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+
+$(BUILD_DIR)/8_8_grow.odb: $(STAMPS)/grow
+	$(call stage,grow_north,8_8_grow)
+
+.PHONY: grow
+grow: $(BUILD_DIR)/8_8_grow.odb
+endif
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/scripts/stream_gds.py
 	$(PYTHON_EXE) flow/scripts/stream_gds.py $(BUILD_DIR)/final.def $@ 2>&1 | tee $(LOGS)/9_gds.log
