@@ -399,6 +399,25 @@ otherwise; area is the standard-cell area without fill.
      - 152
      - 0
      -
+   * - :doc:`closure_g` (revision A's own layout at 26%; stopped)
+     - 9c89fd4
+     - detailed route, 1,625 markers after eleven passes
+     - -1.397 (global route)
+     - -103.195 (global route)
+     - +0.015 (global route)
+     - 770
+     - 1,625 markers
+     -
+   * - :doc:`closure_g` (revision B at 26%, last ECO database, scratch
+       sign-off; FAIL on electrical, clocks, drc)
+     - 9c89fd4, 86b4b21
+     - sign-off of the last ECO database
+     - +0.0169
+     - 0
+     - +0.0424 (func, ff)
+     - 157
+     - 1 (npc.2)
+     - 434,729
    * - :doc:`clock_tree_trial`
      - 7fbdb7c
      - trial tree

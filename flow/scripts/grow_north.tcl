@@ -102,6 +102,8 @@ foreach entry $north {
     foreach iterm [[$term getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
         set sink [$iterm getInst]
+        # The antenna stage's own diodes are loads, not gates
+        if {[[$sink getMaster] getName] eq $::env(DIODE_CELL)} continue
         set diode [odb::dbInst_create $block $diode_master "grow_diode_$diodes"]
         lassign [$sink getLocation] x y
         $diode setLocation $x $y
