@@ -108,7 +108,14 @@ four copies must receive the same phase of ``clk_lite_en``.
 The specification holds the insertion delay from the ``clk`` pin to every
 register and macro clock pin within 3.5 ns, and the skew within 0.7 ns, at
 every sign-off corner, so that the sibling despreaders can be balanced
-against one another. On the signed-off final database of revision A
+against one another. At the 26% outline no revision is signed off yet.
+Sign-off's own figures on revision B's last ECO database and on revision A
+grown from it (``runs/closure_g.rst``, scratch runs; the two share the
+tree) give a latest clock arrival of 3.946 ns at ss_100C_1v60, 2.191 ns at
+tt_025C_1v80 and 1.456 ns at ff_n40C_1v95, and a skew figure of 1.039 ns:
+over the 3.5 and 0.7 ns at the slow corner. The project's tree report was
+not run on those databases. The figures below are revision A's at the
+earlier 30% outline. On the signed-off final database of revision A
 (``runs/closure_f.rst``, the rebuild from an empty build folder with the
 slew ECO of commit ``6a5c32b``, extracted with the sign-off rules) the
 insertion delay is 3.405 ns at ss_100C_1v60, 1.937 ns at tt_025C_1v80 and

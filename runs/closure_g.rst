@@ -217,16 +217,55 @@ west, south and east margins:
 .. image:: ../doc/figures/route_b_eco_last.png
    :width: 100%
 
+Revision A grown from revision B's last ECO database
+----------------------------------------------------
+
+In the same scratch clone, ``flow/scripts/grow_north.tcl`` of ``88b5e32``
+(revision B's antenna diodes are not taken for gates) grew revision B's
+``8_5_eco_last.odb`` into revision A in 5.5 minutes at seven threads: 35
+north pins moved up by 81.1 um, 34 diodes beside the gates of the north
+inputs, no router marker, no net over the antenna ratio. A first try of
+``86b4b21`` had put 78 diodes, since it took revision B's own antenna
+diodes on those nets for gates. ``flow/scripts/final.tcl``, the GDS stream
+and ``signoff run signoff/despreader.toml -D revision=a --out`` a folder of
+its own followed, then ``--only frozen`` for revision B against that
+database, and the abstracts of both (``scripts/write_abstract.tcl``)
+compared by ``scripts/compare_abstracts.py``:
+
+- revision A: ``SIGNOFF FAIL despreader-a (not signed off): 24 passed;
+  failed: drc, clocks, electrical, goals, record; not applicable: lock,
+  frozen, rebuilt, levels, faults``. The failures are revision B's, item
+  for item (the same 18 slew pins, the worst 5.692 ns, the capacitance pin,
+  the clock slew of 181.9 ps, the ``npc.2`` marker), with the die-area goal
+  at 3.739e6 (a pending row) and the record, whose row in
+  ``runs/signoff.csv`` is still revision A's at the 30% outline (cell area,
+  core and die area, excepted endpoints and wire length differ). Setup
+  +0.0166 ns, hold +0.0420 ns, LVS, routing, antenna, IR drop, equivalence
+  and the function checks passed.
+- revision B, ``--only frozen`` against that revision A: ``PASS frozen 5
+  of 5 items passed`` (ports, logic, pins and pin order; "frozen.except
+  allows 35 changes", the north pins).
+- abstracts: ``pins compared: east 35, north 35, south 108, supply 2, west
+  22``; ``abstract comparison: PASS (0 failures)``
+  (``runs/closure_g_abstracts.txt``, its whole output).
+
+So the north-strip stage keeps what the specification fixes between the
+revisions, and revision A's open items are revision B's: closing revision
+B closes both.
+
 The whole run
 -------------
 
 ``make signoff`` at ``86b4b21`` (revision A from revision B) has not been
-run to its end. In the clone above, revision B's slew ECO was in its third
-round when this record was written (WHOLE_RUN_STATE), so neither revision
-has a sign-off verdict from it, and revision A's grown database was built
-only on a rehearsal (from revision B's shift ECO database, 34 diodes, no
-router marker, no north net over the antenna ratio; the GDS and hand-off
-views were written from it).
+run to its end. In the clone above, revision B's slew ECO ran four rounds
+(round 3: 14 nets, setup -2.017 ns, 27 misses; round 4: 10 nets, -1.893
+ns, 26 misses) and its guard dropped the result and passed the last ECO
+database on ("slew ECO dropped: setup -1.893 ns and 26 misses after it,
+0.017 ns and 18 before"); the fast-corner shift hold ECO found +0.042 ns.
+The clone was brought to ``88b5e32`` for revision A's stage, and the run
+was still going (revision B's final database and views, then revision A's,
+then both sign-off runs) when this record was written, so neither revision
+has a verdict from it. The scratch runs above stand in for it and say so.
 
 What is open
 ------------
