@@ -418,6 +418,16 @@ otherwise; area is the standard-cell area without fill.
      - 157
      - 1 (npc.2)
      - 434,729
+   * - :doc:`closure_g` (revision A grown from revision B's last ECO
+       database, scratch sign-off; FAIL on revision B's items)
+     - 88b5e32
+     - sign-off of the grown database
+     - +0.0166
+     - 0
+     - +0.0420 (func, ff)
+     -
+     - 1 (npc.2)
+     - 434,810
    * - :doc:`clock_tree_trial`
      - 7fbdb7c
      - trial tree
