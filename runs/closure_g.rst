@@ -256,16 +256,28 @@ B closes both.
 The whole run
 -------------
 
-``make signoff`` at ``86b4b21`` (revision A from revision B) has not been
-run to its end. In the clone above, revision B's slew ECO ran four rounds
-(round 3: 14 nets, setup -2.017 ns, 27 misses; round 4: 10 nets, -1.893
-ns, 26 misses) and its guard dropped the result and passed the last ECO
-database on ("slew ECO dropped: setup -1.893 ns and 26 misses after it,
-0.017 ns and 18 before"); the fast-corner shift hold ECO found +0.042 ns.
-The clone was brought to ``88b5e32`` for revision A's stage, and the run
-was still going (revision B's final database and views, then revision A's,
-then both sign-off runs) when this record was written, so neither revision
-has a verdict from it. The scratch runs above stand in for it and say so.
+The run of ``9c89fd4``, its clone brought to ``88b5e32`` for revision A's
+stage, went on to the end by its make targets: revision B's slew ECO ran
+four rounds (round 3: 14 nets, setup -2.017 ns, 27 misses; round 4: 10
+nets, -1.893 ns, 26 misses) and its guard dropped the result and passed the
+last ECO database on; the fast-corner shift hold ECO found +0.042 ns;
+revision A was grown from revision B's ``8_7_eco_hold_fast.odb`` (34
+diodes, no router marker); then ``make REVISION=a signoff_revision`` and
+``make REVISION=b signoff_revision`` ran side by side (by hand, as the
+``signoff`` target runs them one after the other). Their verdicts, as
+printed:
+
+- ``SIGNOFF FAIL despreader-a (not signed off): 24 passed; failed: drc,
+  clocks, electrical, goals, record; not applicable: lock, frozen, rebuilt,
+  levels, faults`` (setup +0.01674 ns, hold +0.04883 ns);
+- ``SIGNOFF FAIL despreader-b (not signed off): 25 passed; failed: drc,
+  clocks, electrical, goals, record; not applicable: lock, rebuilt, levels,
+  faults``, with ``PASS frozen 5 of 5`` against revision A's final
+  database.
+
+The failures are those of the scratch runs above. The project's own checks
+that follow each verdict (``own_checks``, the abstract comparison among
+them) had not ended when this record was written.
 
 What is open
 ------------
@@ -286,6 +298,5 @@ What is open
 - One ``npc.2`` marker on an abutment of two logic cells.
 - Clock arrival at ss_100C_1v60 of 3.93 ns against the 3.5 ns asked of
   the tree, and sign-off's skew figure of 1.04 ns against 0.7 ns.
-- Both revisions' sign-off verdicts, the ``[frozen]`` check of revision B
-  against revision A's grown database and the abstract comparison wait for
-  one ``make signoff`` run to its end.
+- The record rows of both revisions in ``runs/signoff.csv`` wait for a run
+  that passes.
