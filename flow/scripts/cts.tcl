@@ -62,8 +62,10 @@ lassign [macro_box [macro_place band_east]] b5_x0 b5_y0 b5_x1 b5_y1
 lassign [macro_box [macro_place band_middle]] f0_x0 - - -
 lassign [macro_box [macro_place band_west]] - - f1_x1 -
 lassign [macro_box [macro_place north_west]] - k_y0 - k_y1
+lassign [macro_box [macro_place south_west]] b0_x0 - - -
 set core_left [um [[$block getCoreArea] xMin]]
 set west_x [expr {$core_left + 10.0}]
+set west_channel_x [expr {($core_left + $b0_x0) / 2.0}]
 set strip_west_x [expr {($core_left + $f1_x1) / 2.0}]
 set band_x [expr {($f1_x1 + $f0_x0) / 2.0}]
 set gap_1_x [expr {($b0_x1 + $b1_x0) / 2.0}]
@@ -86,14 +88,18 @@ set band_north_y [expr {$b5_y0 + ($b5_y1 - $b5_y0) * 3.0 / 4.0}]
 # ones' load.
 set east_1_x [expr {$b5_x0 + ($b5_x1 - $b5_x0) / 4.0}]
 set east_2_x [expr {$b5_x0 + ($b5_x1 - $b5_x0) * 3.0 / 4.0}]
+# The root is one cell for each branch, side by side: one clkinv_16 for
+# both took 0.62 ns at the slow corner on the routed tree of the 26% outline,
+# with 0.59 pF and 0.63 ns of slew (runs/closure_h.rst).
 set trunk [list \
-    root "" $west_x [expr {$b0_y1 + 5.0}] 0 \
-    south_1 root $gap_1_x $south_y 0 \
-    south_1_taps root $gap_1_x $south_y 1 \
+    root_south "" $west_x [expr {$b0_y1 + 5.0}] 0 \
+    root_north "" $west_x [expr {$b0_y1 + 5.0}] 0 \
+    south_1 root_south $gap_1_x $south_y 0 \
+    south_1_taps root_south $gap_1_x $south_y 1 \
     south_2 south_1 $gap_2_x $south_y 1 \
     south_3 south_1 $east_2_x $south_y 1 \
-    north_1 root $band_x $north_y 0 \
-    north_1_taps root $band_x $north_y 1 \
+    north_1 root_north $band_x $north_y 0 \
+    north_1_taps root_north $band_x $north_y 1 \
     north_2 north_1 $gap_2_x $north_y 1 \
     north_3 north_1 $east_2_x $north_y 1 \
 ]
@@ -183,13 +189,21 @@ foreach {name feed x y feeds_taps} $trunk {
 # gated domain, a buffer for the free clock. The gates thus sit at the taps,
 # one level above the local trees, and no sink is more than one gate deep.
 # The taps lie along the strips, where they cross the gaps between macros
-# and about every 400 um between, in the rows' gaps, and three in the band
-# between the FFT memories, so that no local tree spans more than about 300
-# um. Each tap and each macro's own tap hang on the nearest trunk buffer.
+# and about every 400 um between, in the rows' gaps, in the west channel
+# beside B0 and beside K, and three in the band between the FFT memories, so
+# that no local tree spans more than about 300 um. Each tap and each macro's
+# own tap hang on the nearest trunk buffer. Without the west channel's taps,
+# its registers beside K joined the strip's tap west_north: one part of that
+# group ran 400 um up the channel and 500 um along the strip, the tree
+# builder's buffers for the channel's sinks stood in the strip, and that
+# leaf had the clock pin slew of 181.9 ps at the typical corner and the
+# latest sink of the tree (runs/closure_h.rst).
 set taps [list \
     band_south $band_x $band_south_y \
     band_middle $band_x $band_middle_y \
     band_north $band_x $band_north_y \
+    west_row_south $west_channel_x $south_gap_y \
+    west_row_north $west_channel_x $north_gap_y \
     gap_1_row_south $gap_1_x $south_gap_y \
     gap_2_row_south $gap_2_x $south_gap_y \
     west_south $strip_west_x $south_y \
