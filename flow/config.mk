@@ -34,6 +34,14 @@ export ABC_DELAY_PS := 13333
 export SYNTH_UNITS := control sample_buffer despreader_bank estimator redespreader
 export CHECKER_CELLS := sky130_fd_sc_hd__maj3_1 sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__a22o_1
 export TIE_CELL := sky130_fd_sc_hd__conb_1
+# Cells whose NPC layer stops short of their left edge over part of its
+# height: beside a cell whose NPC reaches that edge there, the gap breaks the
+# kit's npc.2 spacing of 0.27 um (0.16 um between an o21ai_1 and an and2_0
+# in sign-off's DRC of the 26% outline, runs/closure_h.rst). They keep one
+# site free on that side from the tree stage on. scripts/npc_edges.py finds
+# them in the kit's cell GDS; conb_1 is the other cell it finds, on both
+# sides, and TIE_CELL pads it already.
+export NPC_PAD_LEFT := sky130_fd_sc_hd__and2_0
 
 # Scan
 export SCAN_CHAINS := 8

@@ -27,7 +27,7 @@ export CTS_SETUP_MARGIN_NS := 0.8
 # Tree and setup repair at the slow corner
 $(STAMPS)/cts: $(BUILD_DIR)/$(CTS_INPUT).odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/cts.tcl \
 		flow/scripts/clock_trunk.tcl flow/constraints/func.sdc FORCE
-	$(call stamp,CTS_INPUT DONT_USE SLOW_CORNER TIE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER TREE_ROOT_BUFFER \
+	$(call stamp,CTS_INPUT DONT_USE SLOW_CORNER TIE_CELL NPC_PAD_LEFT MIN_ROUTING_LAYER MAX_ROUTING_LAYER TREE_ROOT_BUFFER \
 		TREE_BUFFERS TAP_BUFFER TREE_TRUNK_SEGMENT_UM TAP_MIN_SINKS TAP_MAX_SINKS TREE_TRUNK_INVERTER TREE_END_FANOUT TREE_DELAY_CELL TREE_DELAY_NS TREE_BALANCE_ROUNDS CTS_SETUP_MARGIN_NS)
 
 $(BUILD_DIR)/6_cts.odb: export CTS_STEP := tree
@@ -37,7 +37,7 @@ $(BUILD_DIR)/6_cts.odb: $(STAMPS)/cts
 # Hold repair at the fast corner
 $(STAMPS)/cts_hold: $(BUILD_DIR)/6_cts.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/cts.tcl \
 		flow/scripts/clock_trunk.tcl flow/constraints/func.sdc FORCE
-	$(call stamp,DONT_USE FAST_CORNER TIE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN_NS HOLD_DONT_USE)
+	$(call stamp,DONT_USE FAST_CORNER TIE_CELL NPC_PAD_LEFT MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN_NS HOLD_DONT_USE)
 
 $(BUILD_DIR)/6_1_repair.odb: export CTS_STEP := hold
 $(BUILD_DIR)/6_1_repair.odb: $(STAMPS)/cts_hold

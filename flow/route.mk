@@ -33,7 +33,7 @@ export FILL_CELLS := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_s
 
 $(STAMPS)/groute: $(BUILD_DIR)/$(GROUTE_INPUT).odb $(MACRO_LIBS) flow/scripts/load.tcl \
 		flow/scripts/global_route.tcl flow/constraints/func.sdc FORCE
-	$(call stamp,GROUTE_SLEW_LIMIT_NS GROUTE_SLEW_MARGIN GROUTE_CAP_MARGIN GROUTE_KEPT_BUFFER GROUTE_INPUT GROUTE_ADJUST_MET1 GROUTE_ADJUST_MET2 GROUTE_ADJUST_MET3 GROUTE_ADJUST_MET4 GROUTE_ITERATIONS GROUTE_OVERFLOW_LIMIT ANTENNA_ITERATIONS DONT_USE TIE_CELL DIODE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLOW_CORNER)
+	$(call stamp,GROUTE_SLEW_LIMIT_NS GROUTE_SLEW_MARGIN GROUTE_CAP_MARGIN GROUTE_KEPT_BUFFER GROUTE_INPUT GROUTE_ADJUST_MET1 GROUTE_ADJUST_MET2 GROUTE_ADJUST_MET3 GROUTE_ADJUST_MET4 GROUTE_ITERATIONS GROUTE_OVERFLOW_LIMIT ANTENNA_ITERATIONS DONT_USE TIE_CELL NPC_PAD_LEFT DIODE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLOW_CORNER)
 
 $(BUILD_DIR)/7_groute.odb: $(STAMPS)/groute
 	$(call stage,global_route,7_groute)
@@ -57,7 +57,7 @@ export RCX_RULES_$(FAST_CORNER) := min
 
 $(STAMPS)/eco_setup: $(BUILD_DIR)/8_route.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl \
 		flow/constraints/func.sdc FORCE
-	$(call stamp,ECO_MARGIN_NS HOLD_DONT_USE SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL)
+	$(call stamp,ECO_MARGIN_NS HOLD_DONT_USE SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL NPC_PAD_LEFT)
 
 $(BUILD_DIR)/8_1_eco_setup.odb: export ECO_INPUT := 8_route
 $(BUILD_DIR)/8_1_eco_setup.odb: export ECO_CORNER := $(SLOW_CORNER)
@@ -69,7 +69,7 @@ $(BUILD_DIR)/8_1_eco_setup.odb: $(STAMPS)/eco_setup
 
 $(STAMPS)/eco_hold: $(BUILD_DIR)/8_1_eco_setup.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl \
 		flow/constraints/func.sdc FORCE
-	$(call stamp,ECO_MARGIN_NS HOLD_DONT_USE FAST_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL)
+	$(call stamp,ECO_MARGIN_NS HOLD_DONT_USE FAST_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL NPC_PAD_LEFT)
 
 $(BUILD_DIR)/8_2_eco_hold.odb: export ECO_INPUT := 8_1_eco_setup
 $(BUILD_DIR)/8_2_eco_hold.odb: export ECO_CORNER := $(FAST_CORNER)
@@ -84,7 +84,7 @@ $(BUILD_DIR)/8_2_eco_hold.odb: $(STAMPS)/eco_hold
 # the largest spread of arrivals, so it is repaired there.
 $(STAMPS)/eco_shift: $(BUILD_DIR)/8_2_eco_hold.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl \
 		flow/constraints/shift.sdc FORCE
-	$(call stamp,ECO_MARGIN_NS HOLD_DONT_USE SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL)
+	$(call stamp,ECO_MARGIN_NS HOLD_DONT_USE SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL NPC_PAD_LEFT)
 
 $(BUILD_DIR)/8_3_eco_shift.odb: export ECO_INPUT := 8_2_eco_hold
 $(BUILD_DIR)/8_3_eco_shift.odb: export ECO_CORNER := $(SLOW_CORNER)
@@ -97,7 +97,7 @@ $(BUILD_DIR)/8_3_eco_shift.odb: $(STAMPS)/eco_shift
 # Antennas on the routed database, after every ECO has moved its wires
 export ANTENNA_ROUNDS_ROUTED := 3
 $(STAMPS)/antenna: $(BUILD_DIR)/8_3_eco_shift.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/antenna.tcl FORCE
-	$(call stamp,ANTENNA_ROUNDS_ROUTED DIODE_CELL ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL)
+	$(call stamp,ANTENNA_ROUNDS_ROUTED DIODE_CELL ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL NPC_PAD_LEFT)
 
 $(BUILD_DIR)/8_4_antenna.odb: export ANTENNA_INPUT := 8_3_eco_shift
 $(BUILD_DIR)/8_4_antenna.odb: $(STAMPS)/antenna
@@ -107,10 +107,15 @@ $(BUILD_DIR)/8_4_antenna.odb: $(STAMPS)/antenna
 # named edits for the misses that sign-off found after the antenna stage in
 # the whole run of commit 13a5d48 (flow/scripts/eco_last.tcl)
 export ECO_LAST_HOLD_CELL := sky130_fd_sc_hd__dlygate4sd1_1
-export ECO_LAST_CLOCK_LEAF := clkbuf_4_2__f_clk_lite
+# A clock leaf to split, by its driver's name: the earlier tree's wide
+# clk_lite leaf reached 534 um from its driver on the 26% outline's antenna
+# stage. The tree with the west channel's taps has no register leaf that
+# reaches farther than 155 um on the tree stage's placement
+# (runs/closure_h.rst), so none is named.
+export ECO_LAST_CLOCK_LEAF :=
 $(STAMPS)/eco_last: $(BUILD_DIR)/8_4_antenna.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/extract.tcl \
 		flow/scripts/eco_last.tcl flow/constraints/func.sdc FORCE
-	$(call stamp,ECO_MARGIN_NS ECO_LAST_HOLD_CELL ECO_LAST_CLOCK_LEAF ANTENNA_ROUNDS_ROUTED DIODE_CELL SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL)
+	$(call stamp,ECO_MARGIN_NS ECO_LAST_HOLD_CELL ECO_LAST_CLOCK_LEAF ANTENNA_ROUNDS_ROUTED DIODE_CELL SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL NPC_PAD_LEFT)
 
 $(BUILD_DIR)/8_5_eco_last.odb: export ECO_INPUT := 8_4_antenna
 $(BUILD_DIR)/8_5_eco_last.odb: export ECO_CORNER := $(SLOW_CORNER)
@@ -140,7 +145,7 @@ export ECO_SLEW_DETOUR := 100
 export ECO_SLEW_MACRO_KEEP_UM := 20
 $(STAMPS)/eco_slew: $(BUILD_DIR)/8_5_eco_last.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/extract.tcl \
 		flow/scripts/eco_slew.tcl flow/scripts/plan_slew.py flow/constraints/func.sdc FORCE
-	$(call stamp,ECO_SLEW_LIMIT_NS ECO_SLEW_MARGIN ECO_SLEW_ROUNDS ECO_SLEW_SPLIT_UM ECO_SLEW_BUFFER ECO_SLEW_DETOUR ECO_SLEW_MACRO_KEEP_UM ANTENNA_ROUNDS_ROUTED DIODE_CELL SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL)
+	$(call stamp,ECO_SLEW_LIMIT_NS ECO_SLEW_MARGIN ECO_SLEW_ROUNDS ECO_SLEW_SPLIT_UM ECO_SLEW_BUFFER ECO_SLEW_DETOUR ECO_SLEW_MACRO_KEEP_UM ANTENNA_ROUNDS_ROUTED DIODE_CELL SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL NPC_PAD_LEFT)
 
 $(BUILD_DIR)/8_6_eco_slew.odb: export ECO_INPUT := 8_5_eco_last
 $(BUILD_DIR)/8_6_eco_slew.odb: export ECO_CORNER := $(SLOW_CORNER)
@@ -154,7 +159,7 @@ $(BUILD_DIR)/8_6_eco_slew.odb: $(STAMPS)/eco_slew
 # (flow/scripts/eco_hold_fast.tcl)
 $(STAMPS)/eco_hold_fast: $(BUILD_DIR)/8_6_eco_slew.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/extract.tcl \
 		flow/scripts/eco.tcl flow/scripts/eco_hold_fast.tcl flow/constraints/shift.sdc FORCE
-	$(call stamp,ECO_MARGIN_NS HOLD_DONT_USE FAST_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL ANTENNA_ROUNDS_ROUTED DIODE_CELL)
+	$(call stamp,ECO_MARGIN_NS HOLD_DONT_USE FAST_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL NPC_PAD_LEFT ANTENNA_ROUNDS_ROUTED DIODE_CELL)
 
 $(BUILD_DIR)/8_7_eco_hold_fast.odb: export ECO_INPUT := 8_6_eco_slew
 $(BUILD_DIR)/8_7_eco_hold_fast.odb: export ECO_CORNER := $(FAST_CORNER)
@@ -188,7 +193,7 @@ build/b/8_7_eco_hold_fast.odb:
 	$(MAKE) REVISION=b BUILD_DIR=build/b $@
 
 $(STAMPS)/grow: $(GROW_INPUT) $(BUILD_DIR)/outline.tcl $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/grow_north.tcl FORCE
-	$(call stamp,GROW_INPUT DIODE_CELL SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+	$(call stamp,GROW_INPUT DIODE_CELL SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL NPC_PAD_LEFT MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
 
 $(BUILD_DIR)/8_8_grow.odb: $(STAMPS)/grow
 	$(call stage,grow_north,8_8_grow)

@@ -19,6 +19,7 @@ if {$::env(CTS_STEP) eq "hold"} {
     # the scan inputs (flow/cts.mk, HOLD_DONT_USE)
     set_dont_use $::env(HOLD_DONT_USE)
     set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+    set_placement_padding -masters $::env(NPC_PAD_LEFT) -left 1
     set_wire_estimates
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
     # The SDC picks its port reference registers from the tree's arrivals,
@@ -49,20 +50,20 @@ if {$::env(CTS_STEP) eq "hold"} {
 read_checkpoint $::env(CTS_INPUT)
 read_views $::env(SLOW_CORNER)
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+set_placement_padding -masters $::env(NPC_PAD_LEFT) -left 1
 read_sdc flow/constraints/func.sdc
 set_wire_estimates
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
 # Geometry from the macro rows
-lassign [macro_box [macro_place south_west]] - b0_y0 b0_x1 b0_y1
+lassign [macro_box [macro_place south_west]] b0_x0 b0_y0 b0_x1 b0_y1
 lassign [macro_box [macro_place south_middle]] b1_x0 - b1_x1 -
 lassign [macro_box [macro_place south_east]] b2_x0 - - -
 lassign [macro_box [macro_place band_east]] b5_x0 b5_y0 b5_x1 b5_y1
 lassign [macro_box [macro_place band_middle]] f0_x0 - - -
 lassign [macro_box [macro_place band_west]] - - f1_x1 -
 lassign [macro_box [macro_place north_west]] - k_y0 - k_y1
-lassign [macro_box [macro_place south_west]] b0_x0 - - -
 set core_left [um [[$block getCoreArea] xMin]]
 set west_x [expr {$core_left + 10.0}]
 set west_channel_x [expr {($core_left + $b0_x0) / 2.0}]
@@ -88,18 +89,14 @@ set band_north_y [expr {$b5_y0 + ($b5_y1 - $b5_y0) * 3.0 / 4.0}]
 # ones' load.
 set east_1_x [expr {$b5_x0 + ($b5_x1 - $b5_x0) / 4.0}]
 set east_2_x [expr {$b5_x0 + ($b5_x1 - $b5_x0) * 3.0 / 4.0}]
-# The root is one cell for each branch, side by side: one clkinv_16 for
-# both took 0.62 ns at the slow corner on the routed tree of the 26% outline,
-# with 0.59 pF and 0.63 ns of slew (runs/closure_h.rst).
 set trunk [list \
-    root_south "" $west_x [expr {$b0_y1 + 5.0}] 0 \
-    root_north "" $west_x [expr {$b0_y1 + 5.0}] 0 \
-    south_1 root_south $gap_1_x $south_y 0 \
-    south_1_taps root_south $gap_1_x $south_y 1 \
+    root "" $west_x [expr {$b0_y1 + 5.0}] 0 \
+    south_1 root $gap_1_x $south_y 0 \
+    south_1_taps root $gap_1_x $south_y 1 \
     south_2 south_1 $gap_2_x $south_y 1 \
     south_3 south_1 $east_2_x $south_y 1 \
-    north_1 root_north $band_x $north_y 0 \
-    north_1_taps root_north $band_x $north_y 1 \
+    north_1 root $band_x $north_y 0 \
+    north_1_taps root $band_x $north_y 1 \
     north_2 north_1 $gap_2_x $north_y 1 \
     north_3 north_1 $east_2_x $north_y 1 \
 ]
@@ -197,7 +194,10 @@ foreach {name feed x y feeds_taps} $trunk {
 # group ran 400 um up the channel and 500 um along the strip, the tree
 # builder's buffers for the channel's sinks stood in the strip, and that
 # leaf had the clock pin slew of 181.9 ps at the typical corner and the
-# latest sink of the tree (runs/closure_h.rst).
+# latest sink of the routed tree (4.77 ns at the slow corner). Every tap was
+# balanced to that group's 3.78 ns on the placement's estimates; with the
+# channel's taps the latest tap before balancing is at 3.30 ns
+# (runs/closure_h.rst).
 set taps [list \
     band_south $band_x $band_south_y \
     band_middle $band_x $band_middle_y \

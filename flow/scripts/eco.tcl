@@ -18,6 +18,7 @@ set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock met3-$::env(MAX_ROUTING_LAYER)
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+set_placement_padding -masters $::env(NPC_PAD_LEFT) -left 1
 set_wire_estimates
 
 # Extracted parasitics, with the rules that sign-off takes for the corner,

@@ -32,6 +32,7 @@ set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock met3-$::env(MAX_ROUTING_LAYER)
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+set_placement_padding -masters $::env(NPC_PAD_LEFT) -left 1
 set_wire_estimates
 
 # Extracted parasitics, with the rules that sign-off takes for the corner,
@@ -114,50 +115,53 @@ if {1} {
 
     # The wide clk_lite leaf: its sinks farther from the driver along the
     # leaf's longer side than the median go to a second driver of the same
-    # cell, placed at their centre and fed by the net that feeds the first
-    set driver [$block findInst $::env(ECO_LAST_CLOCK_LEAF)]
-    if {$driver eq "NULL"} { error "no clock leaf driver $::env(ECO_LAST_CLOCK_LEAF)" }
-    set leaf [[$driver findITerm X] getNet]
-    set feed [[$driver findITerm A] getNet]
-    set points {}
-    foreach term [$leaf getITerms] {
-        if {[$term isOutputSignal]} continue
-        lassign [[$term getInst] getLocation] x y
-        lappend points [list $term $x $y]
+    # cell, placed at their centre and fed by the net that feeds the first.
+    # A tree without a wide leaf names none (ECO_LAST_CLOCK_LEAF empty).
+    if {$::env(ECO_LAST_CLOCK_LEAF) ne ""} {
+        set driver [$block findInst $::env(ECO_LAST_CLOCK_LEAF)]
+        if {$driver eq "NULL"} { error "no clock leaf driver $::env(ECO_LAST_CLOCK_LEAF)" }
+        set leaf [[$driver findITerm X] getNet]
+        set feed [[$driver findITerm A] getNet]
+        set points {}
+        foreach term [$leaf getITerms] {
+            if {[$term isOutputSignal]} continue
+            lassign [[$term getInst] getLocation] x y
+            lappend points [list $term $x $y]
+        }
+        set xs [lmap point $points {lindex $point 1}]
+        set ys [lmap point $points {lindex $point 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        lassign [$driver getLocation] dx dy
+        set origin [expr {$axis == 1 ? $dx : $dy}]
+        set sorted [lsort -integer -index $axis $points]
+        set half [expr {[llength $sorted] / 2}]
+        # The half on the side away from the driver
+        set low [lrange $sorted 0 [expr {$half - 1}]]
+        set high [lrange $sorted $half end]
+        set far [expr {abs([lindex $high end $axis] - $origin) > abs([lindex $low 0 $axis] - $origin) ? $high : $low}]
+        set cx 0
+        set cy 0
+        foreach point $far {
+            incr cx [lindex $point 1]
+            incr cy [lindex $point 2]
+        }
+        set cx [expr {$cx / [llength $far]}]
+        set cy [expr {$cy / [llength $far]}]
+        set split [odb::dbInst_create $block [$driver getMaster] eco_clock_split]
+        $split setLocation $cx $cy
+        $split setPlacementStatus PLACED
+        set net [odb::dbNet_create $block eco_clock_split]
+        $net setSigType CLOCK
+        [$split findITerm A] connect $feed
+        [$split findITerm X] connect $net
+        foreach point $far {
+            set term [lindex $point 0]
+            $term disconnect
+            $term connect $net
+        }
+        global_connect
+        puts "ECO: eco_clock_split drives [llength $far] of the [llength $points] sinks of [$leaf getName]"
     }
-    set xs [lmap point $points {lindex $point 1}]
-    set ys [lmap point $points {lindex $point 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    lassign [$driver getLocation] dx dy
-    set origin [expr {$axis == 1 ? $dx : $dy}]
-    set sorted [lsort -integer -index $axis $points]
-    set half [expr {[llength $sorted] / 2}]
-    # The half on the side away from the driver
-    set low [lrange $sorted 0 [expr {$half - 1}]]
-    set high [lrange $sorted $half end]
-    set far [expr {abs([lindex $high end $axis] - $origin) > abs([lindex $low 0 $axis] - $origin) ? $high : $low}]
-    set cx 0
-    set cy 0
-    foreach point $far {
-        incr cx [lindex $point 1]
-        incr cy [lindex $point 2]
-    }
-    set cx [expr {$cx / [llength $far]}]
-    set cy [expr {$cy / [llength $far]}]
-    set split [odb::dbInst_create $block [$driver getMaster] eco_clock_split]
-    $split setLocation $cx $cy
-    $split setPlacementStatus PLACED
-    set net [odb::dbNet_create $block eco_clock_split]
-    $net setSigType CLOCK
-    [$split findITerm A] connect $feed
-    [$split findITerm X] connect $net
-    foreach point $far {
-        set term [lindex $point 0]
-        $term disconnect
-        $term connect $net
-    }
-    global_connect
-    puts "ECO: eco_clock_split drives [llength $far] of the [llength $points] sinks of [$leaf getName]"
 
     # Only new and resized cells move: the others are locked while the
     # detailed placer legalizes, and placed again after it. Freeing the cells

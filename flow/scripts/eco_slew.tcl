@@ -33,6 +33,7 @@ set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock met3-$::env(MAX_ROUTING_LAYER)
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+set_placement_padding -masters $::env(NPC_PAD_LEFT) -left 1
 set_wire_estimates
 
 # Extracted parasitics, with the rules that sign-off takes for the corner,
@@ -311,6 +312,7 @@ set target [expr {$limit * (1.0 - $::env(ECO_SLEW_MARGIN))}]
 set log {}
 set input $::env(ECO_INPUT)
 set antennas 0
+set round_misses $misses_before
 
 for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
     set nets_file $reports/${name}_round${round}_nets.tsv
@@ -396,6 +398,16 @@ for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
     # setup (on the rebuild of runs/closure_e.rst a third round, after a
     # second with none over, took setup from -0.183 to -0.361 ns).
     if {$misses == 0} break
+    # A round that leaves as many misses as it found, or more, ends the
+    # stage: on the route of the 26% outline the first round took 18 misses
+    # to 54 and setup to -0.32 ns, three more rounds took 76 minutes and
+    # left 26 misses, and the guard below dropped the result
+    # (runs/closure_g.rst).
+    if {$misses >= $round_misses} {
+        puts "slew ECO: round $round left $misses misses of $round_misses, so no further round runs"
+        break
+    }
+    set round_misses $misses
 }
 
 puts "slew ECO: $antennas nets over the antenna ratio after the route"

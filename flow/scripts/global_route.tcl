@@ -19,6 +19,7 @@ set_wire_estimates
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock met3-$::env(MAX_ROUTING_LAYER)
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+set_placement_padding -masters $::env(NPC_PAD_LEFT) -left 1
 
 # Routing resources
 # A fifth of met1 and met2 is held back for pin access in detailed routing.

@@ -23,6 +23,7 @@ set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock met3-$::env(MAX_ROUTING_LAYER)
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+set_placement_padding -masters $::env(NPC_PAD_LEFT) -left 1
 
 set die [$block getDieArea]
 set core [$block getCoreArea]
