@@ -62,7 +62,7 @@ lassign [macro_box [macro_place south_middle]] b1_x0 - b1_x1 -
 lassign [macro_box [macro_place south_east]] b2_x0 - - -
 lassign [macro_box [macro_place band_east]] b5_x0 b5_y0 b5_x1 b5_y1
 lassign [macro_box [macro_place band_middle]] f0_x0 - - -
-lassign [macro_box [macro_place band_west]] - - f1_x1 -
+lassign [macro_box [macro_place band_west]] - f1_y0 f1_x1 -
 lassign [macro_box [macro_place north_west]] - k_y0 - k_y1
 set core_left [um [[$block getCoreArea] xMin]]
 set west_x [expr {$core_left + 10.0}]
@@ -81,7 +81,11 @@ set band_middle_y [expr {($b5_y0 + $b5_y1) / 2.0}]
 set band_north_y [expr {$b5_y0 + ($b5_y1 - $b5_y0) * 3.0 / 4.0}]
 
 # Trunk
-# The root sits in the first row north of B0, the nearest to the clock pin.
+# The root sits in the middle of the strip between B0 and F1, near the clock
+# pin. In the first row north of B0, on B0's pin edge, where the global
+# route overflows, its net was routed 2,678 um long under B0 through the
+# die's margin (0.587 pF), and the root and the repeater after it took
+# 1.2 ns at the slow corner (runs/closure_h.rst).
 # One branch runs east along the south strip, the other east to the band
 # between the FFT memories, north through it and east along the north strip.
 # Where a branch goes on, the taps around a junction get a buffer of their
@@ -90,7 +94,7 @@ set band_north_y [expr {$b5_y0 + ($b5_y1 - $b5_y0) * 3.0 / 4.0}]
 set east_1_x [expr {$b5_x0 + ($b5_x1 - $b5_x0) / 4.0}]
 set east_2_x [expr {$b5_x0 + ($b5_x1 - $b5_x0) * 3.0 / 4.0}]
 set trunk [list \
-    root "" $west_x [expr {$b0_y1 + 5.0}] 0 \
+    root "" $west_x [expr {($b0_y1 + $f1_y0) / 2.0}] 0 \
     south_1 root $gap_1_x $south_y 0 \
     south_1_taps root $gap_1_x $south_y 1 \
     south_2 south_1 $gap_2_x $south_y 1 \

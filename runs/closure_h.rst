@@ -1,0 +1,166 @@
+The clock tree's west channel, npc.2 and the FFT memories' pin edges
+=====================================================================
+
+This record follows :doc:`closure_g`. Its whole run of both revisions at the
+26% outline failed sign-off on the same items in each: slew at the FFT
+memories' data pins, one capacitance pin, clock slew at the typical corner,
+one npc.2 marker, and the die-area goal. The project's own tree report read
+the insertion delay and skew over the specification's 3.5 ns and 0.7 ns.
+We read the causes on revision B's last ECO database of that run, tried the
+tree on revision B's placement, and then built revision B again from its
+placement.
+
+The clock tree
+--------------
+
+The own report on the last ECO database at the slow corner, with the
+hand-off parasitics::
+
+    corner ss_100C_1v60: 4997 sinks, insertion 4.773 ns at despreader_bank.dump[95]_reg/CLK,
+      earliest 3.938 ns at despreader_bank.hypothesis[7].correlator.rail[1].accumulator.sum[13]_reg/CLK,
+      skew 0.835 ns
+
+The latest sinks were those of one tap group, the fourth part of the bank's
+481 registers around the tap ``west_north``. The taps stood along the strips
+only, so the registers in the west channel beside K joined the strip's tap,
+and that part ran 400 um up the channel and 500 um along the strip. Its gate
+copy stood at (104.9, 1283.8) in the channel, and the tree builder's root
+buffer for it at (311.0, 1077.1) in the strip, 413 um away. The gate drove
+that wire in 1.07 ns with 0.75 ns of slew. The leaf buffers stood in the
+strip too, up to 450 um from their sinks, which gave the clock slew of
+181.9 ps at the typical corner. The slow path, routed::
+
+    clk (in)                                  0.330  (buf_4 driving cell, 0.097 pF)
+    clock_trunk_root/Y          clkinv_16     0.562  (0.587 pF)
+    clock_trunk_north_1_repeater_1/Y          0.577
+    clock_trunk_north_1_taps_2/X clkbuf_16    0.600
+    bank_clock_gate.gate_west_north_4/GCLK    1.071  (0.165 pF, slew 0.751)
+    clkbuf_0_bank_clock_west_north_4/X        0.693
+    clkbuf_4_4_0_bank_clock_west_north_4/X    0.444
+
+Every other tap was balanced to this group with delay cells. On the tree
+stage's estimates it was the latest tap before balancing at 3.78 ns, and the
+next was at 3.35 ns.
+
+Trials of the tree stage on revision B's placement (``flow/scripts/cts.tcl``
+alone, slow corner, placement estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Latest tap before balancing
+     - Result
+   * - :doc:`closure_g`
+     - 3.780 ns (``west_north_4``)
+     - 284 delay cells, taps at 3.56 to 3.78 ns
+   * - taps in the west channel, one root cell for each branch
+     - 3.478 ns
+     - the port's driving cell then drove two clkinv_16
+   * - the same, 500 um trunk segments, four taps for each trunk end
+     - 3.744 ns
+     - more stages, each no faster
+   * - taps in the west channel beside B0 and K
+     - 3.300 ns
+     - taken
+
+The widest register leaf of the chosen tree reaches 155 um from its driver,
+against 534 um for the clk_lite leaf that the last ECO used to split by name.
+The last ECO now names no leaf.
+
+npc.2
+-----
+
+Sign-off's marker stood between ``redespreader._29802_`` (o21ai_1) and
+``redespreader._29247_`` (and2_0), which abut::
+
+    edge-pair: (1084.84,515.425;1084.84,515.942)|(1084.68,515.725;1084.68,515.425)
+
+The and2_0's NPC reaches its left edge only up to 1.345 um of the cell's
+height, and continues 0.16 um inside the edge above that. The o21ai_1's NPC
+reaches the shared edge up to 1.645 um, so the two shapes stand 0.16 um
+apart where the rule asks 0.27 um. ``scripts/npc_edges.py`` puts a neighbour
+with NPC along the whole edge beside each cell of the kit's library and
+counts the markers that the cell alone has not. It finds two cells: and2_0
+on its left side and conb_1 on both. Its self-test catches a stepped cell
+and passes a clean one::
+
+    self-test: clean cell [], stepped cell ['left']: pass
+    sky130_fd_sc_hd__and2_0 left
+    sky130_fd_sc_hd__conb_1 left right
+    2 cells break npc.2 beside a neighbour
+
+The flow padded only conb_1. From the tree stage on, and2_0 keeps one free
+site on its left (``NPC_PAD_LEFT``). The placement stage is unchanged, so
+that revision A's stitched netlist and both placements stay as they were.
+
+Slew at the FFT memories' data pins
+-----------------------------------
+
+The four worst pins were all data inputs of F1 and F0. Their nets had been
+routed round the die in the first detailed route, before any ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Slew at ss
+     - Route
+     - Route rerouted alone
+   * - F1 ``din0[13]``
+     - 5.692 ns
+     - 4,108 um, by the die's south and west margins
+     - 4,094 um
+   * - F1 ``din0[27]``
+     - 4.233 ns
+     - 3,369 um
+     - 3,374 um
+   * - F0 ``din0[19]``
+     - 2.092 ns
+     - 2,220 um, over K to the core's top edge
+     - 2,226 um
+   * - F0 ``din0[23]``
+     - 1.712 ns
+     - 2,167 um
+     - 2,182 um
+
+The driver of F1 ``din0[13]`` stands 275 um from its pin. We destroyed the
+wires of these four nets and of three scan outputs on the last ECO database
+and routed them again alone (incremental global route, then the detailed
+router), and they took the same ways. So the length comes from the
+congestion at these pin edges, not from an ECO. The global route's overflow
+lies over the macros' pin edges (met2 over macros in 75 cells), at F1's
+south-east corner, along B0's north edge and along F0's north edge.
+
+Two changes to F1's place were judged at the global route on revision B,
+with the new tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - F1
+     - Overflow
+     - Wire
+     - Setup before repair
+   * - flush with the west edge (taken)
+     - 185
+     - 3.299 m
+     - -1.919 ns
+   * - 30 um east of the west edge, a channel beside it
+     - 190
+     - 3.317 m
+     - -1.747 ns
+   * - 35 um higher
+     - 775
+     - 3.432 m
+     - -3.183 ns
+
+Neither gained, so F1 stays.
+
+The slew ECO
+------------
+
+On :doc:`closure_g`'s route the slew ECO's first round took the misses from
+18 to 54, three more rounds took 76 minutes and left 26, and its guard
+dropped the result. The stage now stops after a round that leaves as many
+misses as it found or more.
