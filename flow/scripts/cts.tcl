@@ -62,7 +62,7 @@ lassign [macro_box [macro_place south_middle]] b1_x0 - b1_x1 -
 lassign [macro_box [macro_place south_east]] b2_x0 - - -
 lassign [macro_box [macro_place band_east]] b5_x0 b5_y0 b5_x1 b5_y1
 lassign [macro_box [macro_place band_middle]] f0_x0 - - -
-lassign [macro_box [macro_place band_west]] - f1_y0 f1_x1 -
+lassign [macro_box [macro_place band_west]] - - f1_x1 -
 lassign [macro_box [macro_place north_west]] - k_y0 - k_y1
 set core_left [um [[$block getCoreArea] xMin]]
 set west_x [expr {$core_left + 10.0}]
@@ -81,26 +81,31 @@ set band_middle_y [expr {($b5_y0 + $b5_y1) / 2.0}]
 set band_north_y [expr {$b5_y0 + ($b5_y1 - $b5_y0) * 3.0 / 4.0}]
 
 # Trunk
-# The root sits in the middle of the strip between B0 and F1, near the clock
-# pin. In the first row north of B0, on B0's pin edge, where the global
-# route overflows, its net was routed 2,678 um long under B0 through the
-# die's margin (0.587 pF), and the root and the repeater after it took
-# 1.2 ns at the slow corner (runs/closure_h.rst).
-# One branch runs east along the south strip, the other east to the band
-# between the FFT memories, north through it and east along the north strip.
+# The root stands beside the clock pin in the west channel next to B0, and
+# its net runs east along the die's margin under B0 to a second cell at the
+# foot of the gap between B0 and B1. From there one branch runs north to the
+# south strip and east along it, the other north through the gap and the
+# band between the FFT memories and east along the north strip. In the strip
+# above B0 the root's net was routed 2,678 um long under B0 through that
+# margin all the same (0.587 pF), since the strip's met3 is full at B0's pin
+# edge, and the root and the repeater after it took 1.2 ns at the slow
+# corner. On the margin the global route takes it straight (runs/closure_h.rst).
 # Where a branch goes on, the taps around a junction get a buffer of their
 # own beside the trunk buffer, so that the far taps do not wait for the near
 # ones' load.
 set east_1_x [expr {$b5_x0 + ($b5_x1 - $b5_x0) / 4.0}]
 set east_2_x [expr {$b5_x0 + ($b5_x1 - $b5_x0) * 3.0 / 4.0}]
+set clock_pin_y [um [[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] yMin]]
+set core_bottom [um [[$block getCoreArea] yMin]]
 set trunk [list \
-    root "" $west_x [expr {($b0_y1 + $f1_y0) / 2.0}] 0 \
-    south_1 root $gap_1_x $south_y 0 \
-    south_1_taps root $gap_1_x $south_y 1 \
+    root "" [expr {$b0_x0 - 10.0}] [expr {$clock_pin_y + 5.0}] 0 \
+    gap_root root $gap_1_x [expr {$core_bottom + 5.0}] 0 \
+    south_1 gap_root $gap_1_x $south_y 0 \
+    south_1_taps gap_root $gap_1_x $south_y 1 \
     south_2 south_1 $gap_2_x $south_y 1 \
     south_3 south_1 $east_2_x $south_y 1 \
-    north_1 root $band_x $north_y 0 \
-    north_1_taps root $band_x $north_y 1 \
+    north_1 gap_root $band_x $north_y 0 \
+    north_1_taps gap_root $band_x $north_y 1 \
     north_2 north_1 $gap_2_x $north_y 1 \
     north_3 north_1 $east_2_x $north_y 1 \
 ]
