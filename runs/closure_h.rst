@@ -68,6 +68,36 @@ The widest register leaf of the chosen tree reaches 155 um from its driver,
 against 534 um for the clk_lite leaf that the last ECO used to split by name.
 The last ECO now names no leaf.
 
+Routed, this tree still read far over its estimate. Revision B built with
+it from its placement (commit ``9c2a1dc``, run h below) gave, after the
+first ECO, with that stage's extraction at the slow corner::
+
+    corner ss_100C_1v60: 4997 sinks, insertion 4.201 ns at control.lite_pre_code[58]_reg/CLK,
+      earliest 3.433 ns at estimator.rate_estimate[12]_reg/CLK, skew 0.768 ns
+
+Most of the gap lay in the first two stages. The root stood in the first
+row north of B0, on B0's pin edge, and drove the two branches east along
+that edge. On the placement's estimates the root and the repeater after it
+took 0.40 and 0.31 ns with 0.23 pF on the root. Routed they took 0.62 and
+0.64 ns: the root's net had been led 2,678 um round B0, down the west
+channel, east along the die's margin under B0 and back up the gap between
+B0 and B1 (0.587 pF). Its global route guide already went so, since the
+strip's met3 is full along B0's pin edge and the clock nets route on met3
+and met4 only. Moved to the middle of the strip, the root's guide still
+went under B0 (guide box down to y = 0). So the trunk now takes that way on
+purpose: the root stands beside the clock pin in the west channel next to
+B0, its net runs along the margin to a second cell at the foot of the gap
+between B0 and B1, and both branches go north from there. On revision B's
+global route with this trunk the root's guide runs straight along the
+margin (103 to 862 um in x, 0 to 48 um in y), the gap cell's up the gap,
+and the overflow is 164 against 185.
+
+The own tree report had read this run's figures once from a SPEF that did
+not match the database (the ECO stages rename nets), and gave 2.521 ns
+with 616 drivers unannotated, the trunk among them. It now stops when a
+clock cell's output has no parasitics. Its guard fails on that pair and
+passes on a matching one (below).
+
 npc.2
 -----
 

@@ -14,6 +14,7 @@ foreach lib $::env(MACRO_LIBS) {
 proc read_parasitics {} {
     if {[info exists ::env(TREE_SPEF)] && $::env(TREE_SPEF) ne ""} {
         read_spef $::env(TREE_SPEF)
+        check_tree_parasitics
     } else {
         # The flow's estimates (flow/scripts/load.tcl, set_wire_estimates)
         set_layer_rc -layer met1 -resistance 8.929e-04 -capacitance 1.99e-04
@@ -24,6 +25,31 @@ proc read_parasitics {} {
         set_wire_rc -clock -layer met3
         estimate_parasitics -placement
     }
+}
+
+# Every clock cell's output net must have parasitics from the SPEF. A SPEF
+# written from another database (the ECO stages rename nets) left 616
+# drivers without any, the trunk and delay cells among them, and the tree
+# read 2.5 ns where it was 4.2 ns.
+proc check_tree_parasitics {} {
+    tee -variable annotation {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
+        error "no parasitic annotation report"
+    }
+    set bare {}
+    foreach line [split $annotation \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} continue
+        set pins [get_pins -quiet $name]
+        if {![llength $pins]} continue
+        if {[regexp {clkbuf|clkinv|dlclkp} [get_property [get_cells -of_objects $pins] ref_name]]} {
+            lappend bare $name
+        }
+    }
+    if {[llength $bare]} {
+        error "[llength $bare] clock cell outputs without parasitics in $::env(TREE_SPEF), first [lindex $bare 0]"
+    }
+    puts "parasitics: $count drivers unannotated, none of them a clock cell's"
 }
 
 # The port budgets follow the built tree, as at sign-off. Loads set by the
