@@ -61,8 +61,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=offset_min",
-      "+test=offset_max",
+      "+test=offsets",
       "+test=gap",
       "+test=stress +seed=1",
       "+test=resets +seed=1",

@@ -355,6 +355,9 @@ module despreader_tb;
     int gap_percent = 0;
     int gap_longest = 1;
     int preamble_gap = 0;
+    int tail_first = -1;
+    int tail_word = 0;
+    int tail_gap = 0;
     int stray_beat = -1;
     int backpressure_percent = 0;
     bit lite_ready_random = 1'b0;
@@ -396,6 +399,16 @@ module despreader_tb;
                     gap = preamble_gap;
                 if (gap_percent > 0 && random_below(SOURCE_STREAM, 100) < gap_percent)
                     gap += 1 + random_below(SOURCE_STREAM, gap_longest);
+
+                // Slow end of a burst: beat tail_first waits for word tail_word of the packet
+                if (job_burst[job] >= 0 && tail_first >= 0 && beat == tail_first) begin
+                    s_axis_tvalid = 1'b0;
+                    s_axis_tuser = 1'b0;
+                    while (job_words[job] <= tail_word)
+                        source_step();
+                end
+                if (job_burst[job] >= 0 && tail_first >= 0 && beat > tail_first)
+                    gap += tail_gap;
                 if (gap > 0) begin
                     s_axis_tvalid = 1'b0;
                     s_axis_tuser = 1'b0;
@@ -425,7 +438,7 @@ module despreader_tb;
                     end
                     if (beat == BEATS - 1) begin
                         receiving = 1'b0;
-                        input_locked = 1'b1;
+                        input_locked = job_words[job] < WORDS;
                     end
                 end
             end
@@ -1017,6 +1030,25 @@ module despreader_tb;
         rates_known = 1'b0;
     endtask
 
+    // The last symbol needs no sample past its window, so with a slow end of
+    // the input its packet can leave before beat 3071. The next burst follows.
+    task automatic test_slow_tail(input int first, input int word, input int spacing);
+        int job;
+        load_case("workload");
+        configure();
+        tail_first = first;
+        tail_word = word;
+        tail_gap = spacing;
+        $display("beats %0d to %0d wait for word %0d of the packet, %0d idle cycles before each later beat", first, BEATS - 1,
+                 word, spacing);
+        job = push_burst(0);
+        wait_source_idle();
+        tail_first = -1;
+        wait_packet(job);
+        check_after_packet(job, 1'b0);
+        run_burst(1);
+    endtask
+
     task automatic test_stress();
         int job;
         logic [31:0] value;
@@ -1369,8 +1401,15 @@ module despreader_tb;
                 test_workload();
             end
             "gap": begin
-                watchdog_cycles = 30000;
+                watchdog_cycles = 60000;
                 test_gap();
+
+                // With 7 idle cycles the re-despreader's last buffer read returns before the packet has left
+                test_slow_tail(BEATS - 12, 130, 7);
+            end
+            "slow_tail": begin
+                watchdog_cycles = 40000;
+                test_slow_tail(BEATS - 2, WORDS - 1, 0);
             end
             "stress": begin
                 watchdog_cycles = 60000;
@@ -1396,6 +1435,11 @@ module despreader_tb;
             "half_bin": begin
                 watchdog_cycles = 110000;
                 test_half_bin();
+            end
+            "offsets": begin
+                watchdog_cycles = 80000;
+                run_case("offset_min");
+                run_case("offset_max");
             end
             "offset_min", "offset_max", "weak", "tracking": begin
                 watchdog_cycles = 80000;
