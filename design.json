@@ -70,7 +70,8 @@
       "+test=inject +seed=1",
       "+test=weak",
       "+test=edges",
-      "+test=tracking"
+      "+test=tracking",
+      "+test=slow_tail"
     ],
     "timescale": "1ns/1ps"
   },
