@@ -396,3 +396,245 @@ reads::
 Coverage is 99.60% of lines and 99.52% of branches. Mutants were not run
 again. The case is not yet listed with the generator's own cases in the
 model's notes.
+
+Slow end of a burst
+-------------------
+
+Runs: ``signoff run signoff/despreader.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/tests``
+on commit ``491e848`` for the score, and with ``--out build/signoff/tests_fail`` on
+``06a5167``, which adds the run ``slow_tail``. The bench and ``tb/rtl_probes.py``
+were also run by hand on copies of ``rtl/`` with one fault each.
+
+We went over the five survivors of the last whole run (5, 22, 28, 91 and 100)
+again, looking for a case at the ports. The sign-off bench may not reach
+inside ``dut``, and sign-off runs the same bench on netlists, so the checks
+on the unit clocks and the forced stored parity stay in the RTL probes
+(sections above), which already hold them. The new finding is at the ports.
+The earlier reasoning on mutant 100 looked at one burst only and missed the
+burst that follows a slow end.
+
+Bench changes
+~~~~~~~~~~~~~
+
+The source can now hold one beat until a chosen word of the packet has left,
+and put idle cycles before each later beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - On the RTL
+   * - ``gap``
+     - after the preamble-gap burst, workload burst 0 with beats 3,060 to
+       3,071 held until symbol 126 (word 130) has left, then 7 idle cycles
+       before each, then burst 1
+     - passes
+   * - ``slow_tail`` (new)
+     - workload burst 0 with beats 3,070 and 3,071 held until the packet's
+       last word has been accepted, then burst 1
+     - fails
+   * - ``offsets``
+     - ``offset_min``, then ``offset_max``, which had a run each before
+     - passes
+
+The Interface document lets a packet leave before beat 3,071 arrives
+(Bursts and packets), so the check that ``s_axis_tready`` stays low after beat
+3,071 now applies only while the packet is still open. With ``s_axis_tready``
+let high in ``RECEIVE_WAIT`` in a copy of ``control.sv``, it still fails::
+
+    workload: BENCH FAIL cycle 3165: s_axis_tready high after beat 3071 before the packet's last word
+    gap:      BENCH FAIL cycle 3365: s_axis_tready high after beat 3071 before the packet's last word
+
+Re-despreader clock stopped before its end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last window of workload burst 0 ends at sample 6139 (word 3069), but the
+re-despreader's reader fetches ahead and has already asked for word 3070.
+When that beat is late, the packet leaves first. The sequencer returns to
+``PROCESS_IDLE`` at the packet's end, and ``redespreader_clock_enable``
+falls with it, although the re-despreader has not reported done. Its clock
+stops with ``read_valid`` high. The buffer then takes that request in every
+cycle once word 3070 is written, and again in the next burst, and at the next
+start the stale words land in the reader's queue after ``launch`` has
+cleared it. Every symbol of the next burst is wrong. A trace of
+``slow_tail`` on the RTL::
+
+    cycle 10291 process_state 3 redespreader_clock_enable 1 done 0 read_valid 1 read_address 3070 read_accept 0 written_count 3070 m_axis_tlast 1
+    cycle 10293 process_state 0 redespreader_clock_enable 1 done 0 read_valid 1 read_address 3070 read_accept 0 written_count 3070
+    cycle 10294 process_state 0 redespreader_clock_enable 0 done 0 read_valid 1 read_address 3070 read_accept 0 written_count 3070
+    cycle 10297 process_state 0 redespreader_clock_enable 0 done 0 read_valid 1 read_address 3070 read_accept 1 written_count 3072
+    cycle 16454 process_state 3 redespreader_clock_enable 1 done 0 read_valid 1 read_address 3070 read_accept 1 written_count 3072
+
+The specification allows this input. Beats 1 to 3,071 are taken with any
+gaps, and gaps change no value in a packet (Interface, Bursts and packets).
+So this is a miss of the RTL, not of the bench. The RTL is frozen, and
+sign-off takes one list of open items, ``signoff/pending``, which this change
+does not touch. So ``slow_tail`` stays in ``design.json`` as a miss listed
+here. On ``06a5167`` sign-off reads::
+
+    FAIL  bench        14 of 15 items passed, 36 s
+            fail run/test=slow_tail: BENCH FAIL case workload burst 1: 128 of 132 packet words differ, after: mismatch: case workload burst 1 word 4: expected 0x0f44f543 tlast 0, got 0xff13f935 tlast 0
+    ERROR coverage     1 of 2 items passed, 36 s
+    ERROR mutants      0 of 1 items passed, 53 s
+            error run: with no mutant on, run test=slow_tail of despreader_tb does not pass on the RTL as Yosys reads it
+    SIGNOFF FAIL despreader-a (not signed off): 1 passed; failed: bench, coverage, mutants
+
+Coverage and mutants cannot run while it fails, so the score below comes from
+``491e848``, the same bench without that run. The probes name the cause in
+the same run (11 runs pass)::
+
+    FAIL test=slow_tail (0.1 s) BENCH FAIL probe: cycle 10295: re-despreader clock stopped while the re-despreader is busy or in reset
+
+Mutant 100
+~~~~~~~~~~
+
+With ``arming_last`` stuck at 0 the unit issues samples up to 6142, so its
+reader also asks for word 3071. In the ``gap`` run's slow end that read
+still waits for the last beat when the packet leaves, and the next burst
+fails as above. The RTL's own last read (word 3070) returns just in time at
+7 idle cycles, and nowhere else in the range does the RTL stay clean while
+the mutant fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Idle cycles before each of beats 3,061 to 3,071
+     - RTL, bench
+     - RTL, probes
+     - mutant 100, bench
+   * - 0 to 3
+     - pass
+     - pass
+     - pass
+   * - 4
+     - pass
+     - fail
+     - fail
+   * - 5
+     - pass
+     - fail
+     - pass
+   * - 6
+     - pass
+     - pass
+     - pass
+   * - 7
+     - pass
+     - pass
+     - fail
+   * - 8 to 13
+     - pass
+     - fail
+     - fail
+   * - 14, 15, 16, 20, 30
+     - fail
+     - fail
+     - fail
+
+So the ``gap`` run catches mutant 100 only through the early clock stop. Once
+the re-despreader is clocked until it reports done, the extra read ends
+before the next burst and mutant 100 changes no port again. Sign-off's draw
+on ``491e848`` confirms the catch::
+
+    100,control,caught,test=gap,"rtl/redespreader.sv:136: redespreader.arming_last stuck at 0 in 'arming && arming_last', ..."
+    BENCH FAIL case workload burst 1: 128 of 132 packet words differ
+
+Survivors that remain
+~~~~~~~~~~~~~~~~~~~~~
+
+- 5 keeps every unit clock running outside reset, and 91 and 22 keep the
+  re-despreader's clock running (22 whenever ``scan_en`` is low). Run by
+  hand, all three pass
+  ``slow_tail``, where the RTL fails, and pass every other run. No case
+  within the specification can catch them while the RTL passes. The probes
+  catch each of them (first section on the unit clock enables).
+- 22 in shift mode would gate the re-despreader's clock by its enable. The
+  RTL has no scan chains and ``scan_out`` is 0, while on a netlist
+  ``scan_en`` shifts every flip-flop, so no expectation at the ports holds
+  for both. Sign-off also sets aside a mutant that shows only with a test pin
+  high. We added no shift-mode case.
+- 28 leaves the pending flag of hypothesis 1 set after its write. Hypotheses
+  0 and 1 are set by the same group dump, and the writer reaches 1 only
+  right after writing 0, so the stale flag is never read while it differs
+  from the true one, with any input gaps. A restart clears both. It passes
+  ``gap`` and fails ``slow_tail`` only as the RTL does. The probes catch it.
+
+The clear-cycle check (the earlier survivor 20, caught since the stale-parity
+sequence of ``7ffe951``) is still caught on this bench. With the register check taken as
+``add | load_dump`` in every hypothesis, ``inject`` fails ("burst after one
+with predicted parity injected into hypothesis 0 rail 0: register 0x028 reads
+0x00000001"), and the probes' forced parity fails ``workload`` and ``gap``
+("fabric edge 50: parity_err high with no error injected").
+
+Faults run by hand
+~~~~~~~~~~~~~~~~~~
+
+Each copy of ``rtl/`` carries one change, built with the kit's SRAM models and
+``tb/despreader_tb.sv`` as in ``tb/rtl_probes.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - ``gap``
+     - ``slow_tail``
+   * - none (RTL)
+     - pass
+     - fail, 128 of 132 words of burst 1
+   * - ``arming_last`` stuck at 0 (100)
+     - fail, 128 of 132 words of burst 1
+     - fail, 1 of 132 words
+   * - enable reset inverted (5)
+     - pass
+     - pass
+   * - re-despreader test enable inverted (22)
+     - pass
+     - pass
+   * - re-despreader enable stuck at 1 (91)
+     - pass
+     - pass
+   * - pending flag of hypothesis 1 cleared on ``!write_now`` (28)
+     - pass
+     - fail, 128 of 132 words
+
+Result
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - All modules (26 of 30 needed)
+     - Control (14 of 20 needed)
+     - Survivors
+   * - commit ``9c2a1dc``
+     - 27 (90%)
+     - 18 (90%)
+     - 5, 22, 28, 91, 100
+   * - ``491e848``, slow end in ``gap``
+     - 27 (90%)
+     - 19 (95%)
+     - 5, 22, 28, 91
+   * - ``06a5167``, with ``slow_tail``
+     - not run (error)
+     - not run (error)
+     - not known
+
+Both draws were the same command with ``-j 4``. On ``491e848``::
+
+    PASS  bench        14 of 14 items passed, 50 s
+    PASS  coverage     3 of 3 items passed, 52 s
+    PASS  mutants      2 of 2 items passed, 189 s
+            pass all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+            pass control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+Coverage stays at 99.60% of lines and 99.52% of branches. The eleven passing
+runs simulate 438,017 cycles against 417,378 before (5% more), and
+``slow_tail`` adds 20,560 cycles before it stops at its mismatch.
+``rtl_simulation_s`` read 3.99 s against 3.22 s, on a machine whose load
+average was near 11 against 6, so the wall times compare poorly.
+
+Not run: ``gatesim`` (no synthesized netlist or final database in this
+build), so the new cases have not run on a netlist. ``lock`` read N/A in
+these runs, because the clone has no ``../shared/lock``.
