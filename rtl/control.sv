@@ -135,6 +135,7 @@ module control #(
     logic        estimator_finished;
     logic        redespreader_settle;
     logic        redespreader_finished;
+    logic        redespreader_running;
     logic        bank_clock_ran;
     logic        error_seen;
     logic        burst_error;
@@ -389,11 +390,17 @@ module control #(
             bank_clock_enable <= 1'b1;
             estimator_clock_enable <= 1'b1;
             redespreader_clock_enable <= 1'b1;
+            redespreader_running <= 1'b0;
             bank_clock_ran <= 1'b1;
         end else begin
             bank_clock_enable <= process_state_next == PROCESS_BANK || process_state_next == PROCESS_ESTIMATE;
             estimator_clock_enable <= process_state_next == PROCESS_ESTIMATE;
-            redespreader_clock_enable <= estimator_finished || (redespreader_clock_enable && process_state == PROCESS_OUTPUT && !redespreader_finished);
+            // The re-despreader is clocked until its own done, not the packet's
+            // end. A word that it read ahead can still wait for a late beat after
+            // the last symbol has left, and a read stopped there would land in the
+            // next run.
+            redespreader_running <= estimator_finished || (redespreader_running && !redespreader_finished);
+            redespreader_clock_enable <= estimator_finished || (redespreader_running && !redespreader_finished);
             bank_clock_ran <= bank_clock_enable;
         end
     end
