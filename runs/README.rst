@@ -428,6 +428,16 @@ otherwise; area is the standard-cell area without fill.
      -
      - 1 (npc.2)
      - 434,810
+   * - :doc:`late_tail` (re-despreader clocked to its own done; bench,
+       coverage and mutants pass)
+     - 6a76f09
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 284,844
    * - :doc:`clock_tree_trial`
      - 7fbdb7c
      - trial tree

@@ -638,3 +638,6 @@ average was near 11 against 6, so the wall times compare poorly.
 Not run: ``gatesim`` (no synthesized netlist or final database in this
 build), so the new cases have not run on a netlist. ``lock`` read N/A in
 these runs, because the clone has no ``../shared/lock``.
+
+The RTL change of ``6a76f09`` ends the ``slow_tail`` miss, and its runs are
+in :doc:`late_tail`.
