@@ -61,8 +61,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=offset_min",
-      "+test=offset_max",
+      "+test=offsets",
       "+test=gap",
       "+test=stress +seed=1",
       "+test=resets +seed=1",
@@ -71,7 +70,8 @@
       "+test=inject +seed=1",
       "+test=weak",
       "+test=edges",
-      "+test=tracking"
+      "+test=tracking",
+      "+test=slow_tail"
     ],
     "timescale": "1ns/1ps"
   },
