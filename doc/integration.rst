@@ -113,9 +113,15 @@ Sign-off's own figures on revision B's last ECO database and on revision A
 grown from it (``runs/closure_g.rst``, scratch runs; the two share the
 tree) give a latest clock arrival of 3.946 ns at ss_100C_1v60, 2.191 ns at
 tt_025C_1v80 and 1.456 ns at ff_n40C_1v95, and a skew figure of 1.039 ns:
-over the 3.5 and 0.7 ns at the slow corner. The project's tree report was
-not run on those databases. The figures below are revision A's at the
-earlier 30% outline. On the signed-off final database of revision A
+over the 3.5 and 0.7 ns at the slow corner. The project's tree report on
+revision B's last ECO database, with its hand-off parasitics, read an
+insertion delay of 4.773 ns and 0.835 ns of skew at ss_100C_1v60
+(``runs/closure_h.rst``). That tree has since been rebuilt with taps in the
+west channel and a trunk that leaves the clock pin along the die's margin
+under ``B0``. Its first routed build (the west channel's taps only, run h of
+``runs/closure_h.rst``) read 4.201 ns and 0.768 ns at ss_100C_1v60, still
+over, and no routed figure of the present trunk exists yet. The figures
+below are revision A's at the earlier 30% outline. On the signed-off final database of revision A
 (``runs/closure_f.rst``, the rebuild from an empty build folder with the
 slew ECO of commit ``6a5c32b``, extracted with the sign-off rules) the
 insertion delay is 3.405 ns at ss_100C_1v60, 1.937 ns at tt_025C_1v80 and

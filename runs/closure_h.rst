@@ -194,3 +194,61 @@ On :doc:`closure_g`'s route the slew ECO's first round took the misses from
 18 to 54, three more rounds took 76 minutes and left 26, and its guard
 dropped the result. The stage now stops after a round that leaves as many
 misses as it found or more.
+
+Runs
+----
+
+Three builds of revision B ran from this record's changes, each in a clone
+of its commit with its own build folder, at ``ROUTE_THREADS`` = 7 and
+``THREADS`` = 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What changed
+     - Reached
+   * - h
+     - ``9c2a1dc``
+     - west channel's taps, and2_0 padding, no named clock leaf, the slew
+       ECO's stop; RTL and netlist of :doc:`closure_g`, whose placement it
+       takes unchanged
+     - see below
+   * - h2
+     - ``b5b3e45``
+     - the root in the middle of the strip above B0
+     - global route, overflow 183, setup -1.252 ns after repair; the root's
+       guide still went under B0, so the run was stopped in its detailed
+       route
+   * - h3
+     - ``a248455``
+     - the root beside the clock pin and the trunk along the margin
+     - global route, overflow 164, setup -3.114 ns before repair; stopped in
+       its detailed route once the RTL fix of :doc:`late_tail` had come,
+       since every later layout rests on the new netlist
+
+Run h routed clean in 22 detailed-route passes (2,552,295 um, against
+2,569,363 um in :doc:`closure_g`):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run h
+     - :doc:`closure_g`
+   * - tree, latest sink on estimates
+     - 3.321 ns
+     - 3.785 ns
+   * - global route overflow; setup after repair
+     - 185; -1.291 ns
+     - 157; -1.430 ns
+   * - setup ECO at ss
+     - -0.467 to +0.022 ns
+     - -0.438 to -0.055 ns
+   * - hold ECO at ff, func
+     - -0.057 to +0.003 ns
+     - -0.030 to +0.015 ns
+   * - hold ECO at ss, shift
+     - -0.122 to +0.046 ns
+     - -0.602 to +0.022 ns
