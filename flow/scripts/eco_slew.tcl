@@ -313,6 +313,7 @@ set log {}
 set input $::env(ECO_INPUT)
 set antennas 0
 set round_misses $misses_before
+set route_stopped ""
 
 for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
     set nets_file $reports/${name}_round${round}_nets.tsv
@@ -380,11 +381,20 @@ for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     puts "slew ECO round $round: [dict size $changed] nets to route again"
-    global_route -end_incremental -allow_congestion
-    detailed_route -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
-        -output_drc $reports/${name}_drc.rpt -verbose 1
-    global_connect
-    set antennas [repair_route_antennas]
+    # The detailed router refuses guides that the incremental global route
+    # left over capacity (DRT-0352 on the first round of run h in
+    # runs/closure_h.rst). The stage then ends and passes its input on.
+    if {[catch {
+        global_route -end_incremental -allow_congestion
+        detailed_route -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
+            -output_drc $reports/${name}_drc.rpt -verbose 1
+        global_connect
+        set antennas [repair_route_antennas]
+    } message]} {
+        set route_stopped "round $round: the route stopped ($message)"
+        puts "slew ECO $route_stopped"
+        break
+    }
     set input ${name}_round$round
     write_checkpoint $input
     extract $input
@@ -411,7 +421,7 @@ for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
 }
 
 puts "slew ECO: $antennas nets over the antenna ratio after the route"
-if {$antennas > 0} { error "$antennas nets over the antenna ratio after the slew ECO" }
+if {$antennas > 0 && $route_stopped eq ""} { error "$antennas nets over the antenna ratio after the slew ECO" }
 
 # The stage is kept only if it lowered the misses and left setup met, or no
 # worse than it found it; otherwise its input passes on unchanged. The
@@ -428,7 +438,10 @@ if {$log eq ""} {
     set after $slack
     set misses_after $misses
 }
-if {$misses_after >= $misses_before || ($after < 0 && $after < $before - 0.001)} {
+if {$route_stopped ne ""} {
+    lappend log $route_stopped
+}
+if {$route_stopped ne "" || $misses_after >= $misses_before || ($after < 0 && $after < $before - 0.001)} {
     file copy -force $::env(BUILD_DIR)/$::env(ECO_INPUT).odb $::env(BUILD_DIR)/$name.odb
     file mtime $::env(BUILD_DIR)/$name.odb [clock seconds]
     set kept "; the ECO was dropped, so the stage passes $::env(ECO_INPUT) on unchanged"
