@@ -450,3 +450,23 @@ otherwise; area is the standard-cell area without fill.
 
 Records without layout: :doc:`model_accuracy` (the model against the
 specification) and :doc:`mutants` (bench, coverage and mutants).
+   * - :doc:`closure_h` (run h, revision B, west channel's taps; slew ECO
+       stopped on DRT-0352; scratch sign-off of its last ECO database)
+     - 9c2a1dc
+     - last ECO (``8_5_eco_last``)
+     - +0.032 (stage's extraction)
+     -
+     - +0.046 (shift, ss)
+     - 185
+     - 0 markers
+     -
+   * - :doc:`closure_h` (run r2, ``make signoff`` from an empty build
+       folder on the fixed RTL; tree within 3.5 ns and 0.7 ns at ss)
+     - acddee2
+     - antenna stage when the runs stopped
+     - -0.059 (setup ECO)
+     -
+     - +0.077 (func, ff)
+     - 92
+     - 0 markers
+     -

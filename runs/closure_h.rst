@@ -252,3 +252,124 @@ Run h routed clean in 22 detailed-route passes (2,552,295 um, against
    * - hold ECO at ss, shift
      - -0.122 to +0.046 ns
      - -0.602 to +0.022 ns
+
+Run h's slew ECO stopped in its first round: the incremental global route
+left the 50 rerouted nets' guides over capacity, and the detailed router
+refused them::
+
+    [ERROR DRT-0352] Input route guides are congested.
+    Error: eco_slew.tcl, 411 DRT-0352
+
+The stage now ends on such a round and passes its input on. The run was not
+restarted. Its last ECO database (``8_5_eco_last``, setup +0.032 ns and 12
+slew or capacitance misses on the stage's own extraction) was signed off in
+a scratch run below, without the slew ECO and without the last hold ECO at
+the fast corner in shift mode.
+
+Run r2: the fixed RTL from an empty build folder
+-------------------------------------------------
+
+``make signoff`` in a clean clone of ``acddee2`` (the RTL fix of
+:doc:`late_tail` and every flow change above), from an empty build folder,
+started at 21:27 UTC. Synthesis gave 42,620 cells, and revision A's
+placement and scan stitching were done again on that netlist, so revision B
+was placed anew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - tree, on the placement's estimates
+     - taps 3.100 to 3.341 ns after balancing
+   * - global route
+     - overflow 92 (3.32 m); setup -2.206 ns before repair, -2.189 ns after,
+       41 slew or capacitance misses
+   * - detailed route
+     - 0 markers after 20 passes (2,591,530 um)
+   * - setup ECO at ss
+     - -1.364 to -0.059 ns
+   * - hold ECOs
+     - +0.077 ns at ff in func, +0.114 ns at ss in shift, nothing to do
+   * - routed tree at ss, own report on the setup ECO's extraction
+     - insertion 3.433 ns, skew 0.509 ns, clock pin slew up to 0.156 ns
+
+The own report on the routed tree::
+
+    parasitics: 449 drivers unannotated, none of them a clock cell's
+    corner ss_100C_1v60: 4998 sinks, insertion 3.433 ns at redespreader.correlation[1].correlators.prompt_real[8]_reg/CLK,
+      earliest 2.924 ns at estimator.search.divider.numerator[11]_reg/CLK, skew 0.509 ns
+
+That is within the specification's 3.5 ns and 0.7 ns at the slow corner,
+against 4.773 and 0.835 ns in :doc:`closure_g` and 4.201 and 0.768 ns in run
+h. The margin of 0.067 ns at ss is small. The typical and fast corners were
+not read, since their parasitics come only with the hand-off views. The run
+was in its antenna stage when the session's runs stopped, so it has no
+sign-off yet, and its setup miss of 0.059 ns waits for the last ECO.
+
+Scratch sign-off of run h
+-------------------------
+
+``signoff run signoff/despreader.toml -D revision=b --out
+build/signoff/h-b`` in run h's clone, on ``final.odb`` and ``final.gds``
+written from ``8_5_eco_last`` (``make FINAL_INPUT=8_5_eco_last gds``). Its
+``[frozen]`` check compared against revision A's final database of
+:doc:`closure_g`, since revision A was not grown from run h::
+
+    FAIL  electrical   13 of 19 items passed, 99 s
+    PASS  clocks       13 of 13 items passed, 169 s
+    PASS  drc          3 of 3 items passed, 905 s
+    FAIL  goals        1 of 2 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL despreader-b (not signed off): 27 passed; failed: electrical, goals, record
+
+Clock slew was 102.3 ps at the typical corner (181.9 ps before) and the DRC
+deck found no ``npc.2`` marker. Antenna passed with the one net that the
+antenna stage's own check still counted (met3 side area 1,223 against 400).
+Setup was +0.032 ns and hold +0.023 ns (shift, ff). The 12 slew misses at
+ss_100C_1v60:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Slew (ns)
+   * - ``scan_out[2]``
+     - 2.915
+   * - ``place12586/A``
+     - 1.385
+   * - F0 ``din0[23]``
+     - 1.365
+   * - ``scan_out[3]``
+     - 1.058
+   * - ``scan_out[7]``
+     - 0.994
+   * - B0 ``din0[12]``
+     - 0.889
+   * - ``wire13245/A``, ``control._4804_/A``, ``control._4877_/A1``
+     - 0.814 to 0.818
+   * - B2 ``din0[20]``, ``control._4571_/A``, ``control._4822_/A1``
+     - 0.755 to 0.786
+
+The scan outputs lead the list. Their chains end 600 to 900 um from their
+pins on the west edge (``scan_out[2]`` is driven by a buf_16 at (701, 657)
+for a pin at y = 110), so the cause lies in where the stitching ends each
+chain, not in the route. F1's data pins, the worst misses before, are off
+the list on this route; F0's ``din0[23]`` remains. The goal row failed on
+``die_area_um2``, whose pending row had no key that sign-off reads at this
+commit; it is keyed ``despreader:goals:die_area_um2`` now. Not run: the
+slew ECO's result (it stopped), the last hold ECO, revision A, the
+project's own checks and the abstract comparison.
+
+What is open
+------------
+
+- Run r2 on the fixed RTL must go on from its antenna stage to sign-off,
+  with revision A grown from it. Its setup miss (-0.059 ns) and slew
+  misses wait for the last ECO.
+- Slew at the scan outputs: the stitching should end each chain near its
+  ``scan_out`` pin, or a buffer should stand at the pin with a repeater on
+  the way. This changes revision A's scan stage and so the netlist of both.
+- The tree's margin at ss_100C_1v60 is 0.067 ns, and the typical and fast
+  corners have not been read on the routed tree.
+- Utilization and die area stay as in :doc:`closure_g`.
