@@ -351,10 +351,12 @@ ss_100C_1v60:
    * - B2 ``din0[20]``, ``control._4571_/A``, ``control._4822_/A1``
      - 0.755 to 0.786
 
-The scan outputs lead the list. Their chains end 600 to 900 um from their
-pins on the west edge (``scan_out[2]`` is driven by a buf_16 at (701, 657)
-for a pin at y = 110), so the cause lies in where the stitching ends each
-chain, not in the route. F1's data pins, the worst misses before, are off
+The scan outputs lead the list. Their drivers stand 1,250 to 1,320 um from
+their pins on the west edge, counted along x and y (``scan_out[2]`` is
+driven by a buf_16 at (701, 657) for a pin at y = 110). The chains end in
+the middle of the die, so we take the cause to be where the stitching ends
+each chain rather than the route; the chains' last registers were not
+traced. F1's data pins, the worst misses before, are off
 the list on this route; F0's ``din0[23]`` remains. The goal row failed on
 ``die_area_um2``, whose pending row had no key that sign-off reads at this
 commit; it is keyed ``despreader:goals:die_area_um2`` now. Not run: the
