@@ -184,8 +184,42 @@ proc eco_slew_resize {index master} {
 # flow/scripts/place.tcl) refuse a buffer: their marks are lifted for the
 # edit and set again after it, on the new net too. The cells stay as they
 # are; only their input comes from the new buffer.
+# The nearest place on a row to a point of the plan. The middle of a
+# detoured route often lies off the rows: in run r2 of runs/closure_h.rst
+# (commit acddee2), 28 splits fell in the die's south margin under the
+# bottom macros, and the legalizer carried them up to 462 um (130 um on
+# average) from their wires, so a split no longer halved its net. The point
+# moves to the nearest row, far enough inside it for a buffer.
+proc row_point {x y} {
+    global block
+    if {![info exists ::row_boxes]} {
+        set ::row_boxes {}
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            lappend ::row_boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+                [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+        }
+    }
+    set best ""
+    foreach box $::row_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x1 - $x0 < 12.0} continue
+        set px [expr {min(max($x, $x0 + 1.0), $x1 - 6.0)}]
+        set py [expr {min(max($y, $y0), $y1 - 0.1)}]
+        set d [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $px $py] }
+    }
+    if {$best eq ""} { error "slew ECO: no row in the block" }
+    if {[lindex $best 0] > 1.0} {
+        incr ::row_moves
+        set ::row_move_um [expr {$::row_move_um + [lindex $best 0]}]
+    }
+    return [lrange $best 1 2]
+}
+
 proc eco_slew_buffer {index cell x y pins} {
     global round
+    lassign [row_point $x $y] x y
     set loads [lmap k $pins {set ::slew_pin($index,$k)}]
     set db_net [sta::sta_to_db_net $::slew_net($index)]
     # A net into an output port: the buffer takes every load of the net,
@@ -243,8 +277,7 @@ proc repair_route_antennas {} {
         repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
         global_connect
         legalize_diodes
-        detailed_route -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
-            -output_drc $reports/${name}_drc.rpt -verbose 1
+        route_changed_nets
         set antennas [check_antennas]
     }
     foreach net $kept_nets {
@@ -295,6 +328,49 @@ proc legalize_diodes {} {
     check_placement
 }
 
+# The incremental global route marks a guide that it leaves over capacity,
+# and the detailed router then refuses every guide (DRT-0352, "Input route
+# guides are congested"). That stopped the first round of run h and of the
+# trial on run r2 (runs/closure_h.rst), whose 82 rerouted nets had been
+# given a few over-capacity global cells. The marks are taken off the
+# guides, which are otherwise kept as they are, so that the detailed router
+# settles the overflow by rip-up and reroute; its markers are read after it
+# (the round's DRC report) and sign-off's DRC judges the result.
+proc clear_guide_congestion {} {
+    global block
+    set marked {}
+    foreach net [$block getNets] {
+        foreach guide [$net getGuides] {
+            if {[$guide isCongested]} { lappend marked $guide }
+        }
+    }
+    set nets {}
+    foreach guide $marked {
+        set net [$guide getNet]
+        set new [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+        $new setIsJumper [$guide isJumper]
+        $new setIsConnectedToTerm [$guide isConnectedToTerm]
+        odb::dbGuide_destroy $guide
+        dict set nets [$net getName] 1
+    }
+    puts "slew ECO: [llength $marked] guides of [dict size $nets] nets were over capacity after the incremental global route"
+    return [llength $marked]
+}
+
+# The detailed route of the nets without wires. A round whose route leaves
+# a marker stops the stage like a route that stops (the caller's catch).
+proc route_changed_nets {} {
+    global reports name
+    clear_guide_congestion
+    set report $reports/${name}_drc.rpt
+    file delete $report
+    detailed_route -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -output_drc $report -verbose 1
+    if {![file exists $report]} { error "no DRC report from the detailed route" }
+    set markers [regexp -all -line {^\s*violation type:} [exec cat $report]]
+    puts "slew ECO: $markers router markers"
+    if {$markers > 0} { error "$markers router markers after the detailed route" }
+}
+
 proc net_pins {net} {
     set pins {}
     foreach term [$net getITerms] {
@@ -314,6 +390,8 @@ set input $::env(ECO_INPUT)
 set antennas 0
 set round_misses $misses_before
 set route_stopped ""
+set row_moves 0
+set row_move_um 0.0
 
 for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
     set nets_file $reports/${name}_round${round}_nets.tsv
@@ -380,14 +458,16 @@ for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
+    puts [format "slew ECO round %d: %d buffers moved onto rows, %.0f um in all" $round $row_moves $row_move_um]
+    set row_moves 0
+    set row_move_um 0.0
     puts "slew ECO round $round: [dict size $changed] nets to route again"
     # The detailed router refuses guides that the incremental global route
     # left over capacity (DRT-0352 on the first round of run h in
     # runs/closure_h.rst). The stage then ends and passes its input on.
     if {[catch {
         global_route -end_incremental -allow_congestion
-        detailed_route -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
-            -output_drc $reports/${name}_drc.rpt -verbose 1
+        route_changed_nets
         global_connect
         set antennas [repair_route_antennas]
     } message]} {
