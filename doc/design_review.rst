@@ -132,9 +132,9 @@ Findings of the plan review
        west edge above revision B's height. ``scripts/compare_abstracts.py``
        compares the pins and met5 supply straps of both revisions and passed
        on their pin-stage abstracts (run record *Revision B at the 30%
-       outline*, Abstracts). Not covered at hand-off: revision B's routed
-       abstract is not built, since revision B does not route (pending list
-       row ``abstract_pins``)
+       outline*, Abstracts). At hand-off, ``make signoff`` compares the two
+       revisions' routed abstracts; in run r2 of ``runs/closure_i.rst`` the
+       comparison passed (``runs/closure_i_abstracts.txt``)
 
 Later cases
 -----------

@@ -109,25 +109,37 @@ The specification holds the insertion delay from the ``clk`` pin to every
 register and macro clock pin within 3.5 ns, and the skew within 0.7 ns, at
 every sign-off corner, so that the sibling despreaders can be balanced
 against one another. At the 26% outline no revision is signed off yet.
-Sign-off's own figures on revision B's last ECO database and on revision A
-grown from it (``runs/closure_g.rst``, scratch runs; the two share the
-tree) give a latest clock arrival of 3.946 ns at ss_100C_1v60, 2.191 ns at
-tt_025C_1v80 and 1.456 ns at ff_n40C_1v95, and a skew figure of 1.039 ns:
-over the 3.5 and 0.7 ns at the slow corner. The project's tree report on
-revision B's last ECO database, with its hand-off parasitics, read an
-insertion delay of 4.773 ns and 0.835 ns of skew at ss_100C_1v60
-(``runs/closure_h.rst``). That tree has since been rebuilt with taps in the
-west channel and a trunk that leaves the clock pin along the die's margin
-under ``B0``. Its first routed build (the west channel's taps only, run h of
-``runs/closure_h.rst``) read 4.201 ns and 0.768 ns at ss_100C_1v60, still
-over, and no routed figure of the present trunk exists yet. The figures
-below are revision A's at the earlier 30% outline. On the signed-off final database of revision A
-(``runs/closure_f.rst``, the rebuild from an empty build folder with the
-slew ECO of commit ``6a5c32b``, extracted with the sign-off rules) the
-insertion delay is 3.405 ns at ss_100C_1v60, 1.937 ns at tt_025C_1v80 and
-1.281 ns at ff_n40C_1v95, with 0.402, 0.243 and 0.153 ns of skew; the same
-route before the slew ECO (``runs/closure_e.rst``) read 3.418, 1.944 and
-1.284 ns. The margin at the slow corner is 0.095 ns, and a later
+On the final databases of run r2 (``runs/closure_i.rst``, commit
+``626e285``; revision A shares revision B's tree), the project's tree
+report with each corner's hand-off parasitics reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay, latest sink (ns)
+     - Earliest sink (ns)
+     - Skew (ns)
+   * - ss_100C_1v60
+     - 3.366
+     - 2.919
+     - 0.447
+   * - tt_025C_1v80
+     - 1.909
+     - 1.655
+     - 0.254
+   * - ff_n40C_1v95
+     - 1.282
+     - 1.112
+     - 0.170
+
+Sign-off's clock figures on the same databases: clock slew 96.5 ps, a
+clock arrival figure of 2.964 ns for ``clk`` at ss_100C_1v60 (1.677 ns at
+tt_025C_1v80, 1.126 ns at ff_n40C_1v95) and a skew figure of 0.532 ns.
+Every figure through an SRAM clock pin rests on the macros' typical-only
+view and is an estimate. The earlier trees read over the limits: 4.773 ns
+and 0.835 ns at ss_100C_1v60 at the 26% outline before the tree was rebuilt
+(``runs/closure_h.rst``). The margin at the slow corner is 0.134 ns, and a later
 change to the tree or to an ECO
 stage must be read again before the top balances against it. The clock
 leaves the pin through an inverting trunk (``clkinv_16``, with a buffer at
@@ -150,6 +162,13 @@ the points listed under ``power.sources`` in the sign-off configuration,
 which stand where the chip grid's met5 straps cross the block's west and
 east edges. Each SRAM macro is counted at 8 mW, since the macros have no
 power model.
+
+In run r2 (``runs/closure_i.rst``, both revisions) sign-off's power at the
+workload is 115.3 mW at tt_025C_1v80, 87.2 mW of it the macros' estimate,
+10.4 mW the clock network and 0.14 mW leakage. The static drop at that power
+is 0.42% of the supply (7.5 mV) on each rail, about a seventh of the 3% per
+rail that the specification gives the block. Both figures rest on the
+macros' estimated power and are estimates.
 
 Revisions
 ---------

@@ -470,3 +470,34 @@ specification) and :doc:`mutants` (bench, coverage and mutants).
      - 92
      - 0 markers
      -
+   * - :doc:`closure_i` (run r2 to its end: revision B; slew ECO round
+       dropped, 37 misses to 119)
+     - acddee2, then 626e285
+     - sign-off, SIGNOFF FAIL (26 passed; slack, electrical, record;
+       goals open)
+     - -0.025
+     - -0.025
+     - +0.078 (shift, ff)
+     - 92
+     - 0 markers
+     -
+   * - :doc:`closure_i` (run r2: revision A grown from revision B)
+     - acddee2, then 626e285
+     - sign-off, SIGNOFF FAIL (25 passed; slack, electrical, record;
+       goals open)
+     - -0.025
+     - -0.025
+     - +0.078 (shift, ff)
+     - 92 (revision B's)
+     - 0 markers
+     -
+   * - :doc:`closure_i` (global route trials on run r2's tree:
+       ``-resistance_aware``; met2 adjustment 0.5; met1 0.4 with met2 0.5)
+     - 626e285 with one change each, not committed
+     - global route
+     - -2.249; -2.133; not waited for (after repair)
+     -
+     -
+     - 68; 156; 1,933
+     -
+     -
