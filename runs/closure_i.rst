@@ -87,11 +87,14 @@ slew in the list runs through the strip.
 
 DRC, antenna, routing, LVS, equivalence, the gate-level bench, clocks (clock
 slew 96.5 ps in revision A), static IR drop (0.42%) and power (115.3 mW at
-the workload) passed. The record check compares the figures with
-``runs/signoff.csv``, whose rows are those of revision A's run at the 30%
-outline (:doc:`closure_f`); this run was not recorded, since it misses
-timing. The lock check reads N/A in a clone that has no locked limits beside
-it.
+the workload) passed. The record check compared the figures with
+``runs/signoff.csv``, whose rows were those of revision A's run at the 30%
+outline (:doc:`closure_f`) and had none for revision B. Sign-off was then
+run once more on each revision with ``--record`` (``--out
+build/signoff/rec-a`` and ``rec-b``), which gave the same verdicts with the
+record check not applicable, and wrote this run's figures to
+``runs/signoff.csv``. The lock check reads N/A in a clone that has no
+locked limits beside it.
 
 Setup
 ~~~~~
