@@ -103,7 +103,44 @@ $(BUILD_DIR)/8_4_antenna.odb: export ANTENNA_INPUT := 8_3_eco_shift
 $(BUILD_DIR)/8_4_antenna.odb: $(STAMPS)/antenna
 	$(call stage,antenna,8_4_antenna)
 
-# Last ECO on the antenna-clean route: setup by sizing at the slow corner and
+# Slew and capacitance on the antenna-clean route, at the slow corner,
+# before the last ECO. Each round splits long routes at their middle,
+# upsizes buffer drivers and puts a buffer beside other drivers, by a plan
+# from the nets' real routes (flow/scripts/eco_slew.tcl,
+# flow/scripts/plan_slew.py), and repairs antennas on the rerouted nets
+# before it extracts again. The split follows the real route even where it
+# detours round the macros (ECO_SLEW_DETOUR): a buffer on the straight path
+# sent its new net round the macros again, and on the route of commit
+# 481399f the misses rose from 22 to 43; following the route took them to 5
+# in two rounds (runs/closure_d.rst). Split points keep 20 um from the
+# macros, outside the narrow rows under and between them.
+# A round takes the ECO_SLEW_MAX_NETS worst nets: in run r2 a round of 44
+# nets took the misses from 37 to 119, and one of the 12 worst took the
+# slew over the limit from 13.26 to 6.81 ns (runs/closure_i.rst). The stage
+# runs before the last ECO, which sizes cells for the setup that the splits
+# cost; it may lose ECO_SLEW_SETUP_LOSS_NS of setup where setup ends below
+# zero.
+export ECO_SLEW_LIMIT_NS := 0.75
+export ECO_SLEW_MARGIN := 0.1
+export ECO_SLEW_ROUNDS := 4
+export ECO_SLEW_MAX_NETS := 12
+export ECO_SLEW_SETUP_LOSS_NS := 0.15
+export ECO_SLEW_SPLIT_UM := 600
+export ECO_SLEW_BUFFER := sky130_fd_sc_hd__buf_8
+export ECO_SLEW_DETOUR := 100
+export ECO_SLEW_MACRO_KEEP_UM := 20
+$(STAMPS)/eco_slew: $(BUILD_DIR)/8_4_antenna.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/extract.tcl \
+		flow/scripts/eco_slew.tcl flow/scripts/plan_slew.py flow/constraints/func.sdc FORCE
+	$(call stamp,ECO_SLEW_LIMIT_NS ECO_SLEW_MARGIN ECO_SLEW_ROUNDS ECO_SLEW_MAX_NETS ECO_SLEW_SETUP_LOSS_NS ECO_SLEW_SPLIT_UM ECO_SLEW_BUFFER ECO_SLEW_DETOUR ECO_SLEW_MACRO_KEEP_UM ANTENNA_ROUNDS_ROUTED DIODE_CELL SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL NPC_PAD_LEFT)
+
+$(BUILD_DIR)/8_5_eco_slew.odb: export ECO_INPUT := 8_4_antenna
+$(BUILD_DIR)/8_5_eco_slew.odb: export ECO_CORNER := $(SLOW_CORNER)
+$(BUILD_DIR)/8_5_eco_slew.odb: export ECO_MODE := func
+$(BUILD_DIR)/8_5_eco_slew.odb: export ECO_NAME := 8_5_eco_slew
+$(BUILD_DIR)/8_5_eco_slew.odb: $(STAMPS)/eco_slew
+	$(call stage,eco_slew,8_5_eco_slew)
+
+# Last ECO on the slew ECO's route: setup by sizing at the slow corner and
 # named edits for the misses that sign-off found after the antenna stage in
 # the whole run of commit 13a5d48 (flow/scripts/eco_last.tcl)
 export ECO_LAST_HOLD_CELL := sky130_fd_sc_hd__dlygate4sd1_1
@@ -113,55 +150,26 @@ export ECO_LAST_HOLD_CELL := sky130_fd_sc_hd__dlygate4sd1_1
 # reaches farther than 155 um on the tree stage's placement
 # (runs/closure_h.rst), so none is named.
 export ECO_LAST_CLOCK_LEAF :=
-$(STAMPS)/eco_last: $(BUILD_DIR)/8_4_antenna.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/extract.tcl \
+$(STAMPS)/eco_last: $(BUILD_DIR)/8_5_eco_slew.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/extract.tcl \
 		flow/scripts/eco_last.tcl flow/constraints/func.sdc FORCE
 	$(call stamp,ECO_MARGIN_NS ECO_LAST_HOLD_CELL ECO_LAST_CLOCK_LEAF ANTENNA_ROUNDS_ROUTED DIODE_CELL SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL NPC_PAD_LEFT)
 
-$(BUILD_DIR)/8_5_eco_last.odb: export ECO_INPUT := 8_4_antenna
-$(BUILD_DIR)/8_5_eco_last.odb: export ECO_CORNER := $(SLOW_CORNER)
-$(BUILD_DIR)/8_5_eco_last.odb: export ECO_CHECK := setup
-$(BUILD_DIR)/8_5_eco_last.odb: export ECO_MODE := func
-$(BUILD_DIR)/8_5_eco_last.odb: export ECO_NAME := 8_5_eco_last
-$(BUILD_DIR)/8_5_eco_last.odb: $(STAMPS)/eco_last
-	$(call stage,eco_last,8_5_eco_last)
-
-# Slew and capacitance on the antenna-clean route, at the slow corner, after
-# the last ECO. Each round splits long routes at their middle, upsizes
-# buffer drivers and puts a buffer beside other drivers, by a plan from the
-# nets' real routes (flow/scripts/eco_slew.tcl, flow/scripts/plan_slew.py),
-# and repairs antennas on the rerouted nets before it extracts again. The
-# split follows the real route even where it detours round the macros
-# (ECO_SLEW_DETOUR): a buffer on the straight path sent its new net round
-# the macros again, and on the route of commit 481399f the misses rose from
-# 22 to 43; following the route took them to 5 in two rounds
-# (runs/closure_d.rst). Split points keep 20 um from the macros, outside
-# the narrow rows under and between them.
-export ECO_SLEW_LIMIT_NS := 0.75
-export ECO_SLEW_MARGIN := 0.1
-export ECO_SLEW_ROUNDS := 4
-export ECO_SLEW_SPLIT_UM := 600
-export ECO_SLEW_BUFFER := sky130_fd_sc_hd__buf_8
-export ECO_SLEW_DETOUR := 100
-export ECO_SLEW_MACRO_KEEP_UM := 20
-$(STAMPS)/eco_slew: $(BUILD_DIR)/8_5_eco_last.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/extract.tcl \
-		flow/scripts/eco_slew.tcl flow/scripts/plan_slew.py flow/constraints/func.sdc FORCE
-	$(call stamp,ECO_SLEW_LIMIT_NS ECO_SLEW_MARGIN ECO_SLEW_ROUNDS ECO_SLEW_SPLIT_UM ECO_SLEW_BUFFER ECO_SLEW_DETOUR ECO_SLEW_MACRO_KEEP_UM ANTENNA_ROUNDS_ROUTED DIODE_CELL SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL NPC_PAD_LEFT)
-
-$(BUILD_DIR)/8_6_eco_slew.odb: export ECO_INPUT := 8_5_eco_last
-$(BUILD_DIR)/8_6_eco_slew.odb: export ECO_CORNER := $(SLOW_CORNER)
-$(BUILD_DIR)/8_6_eco_slew.odb: export ECO_MODE := func
-$(BUILD_DIR)/8_6_eco_slew.odb: export ECO_NAME := 8_6_eco_slew
-$(BUILD_DIR)/8_6_eco_slew.odb: $(STAMPS)/eco_slew
-	$(call stage,eco_slew,8_6_eco_slew)
+$(BUILD_DIR)/8_6_eco_last.odb: export ECO_INPUT := 8_5_eco_slew
+$(BUILD_DIR)/8_6_eco_last.odb: export ECO_CORNER := $(SLOW_CORNER)
+$(BUILD_DIR)/8_6_eco_last.odb: export ECO_CHECK := setup
+$(BUILD_DIR)/8_6_eco_last.odb: export ECO_MODE := func
+$(BUILD_DIR)/8_6_eco_last.odb: export ECO_NAME := 8_6_eco_last
+$(BUILD_DIR)/8_6_eco_last.odb: $(STAMPS)/eco_last
+	$(call stage,eco_last,8_6_eco_last)
 
 # Hold in shift mode at the fast corner on the final route: the timing ECO
 # of the stages above, then antennas on the rerouted nets
 # (flow/scripts/eco_hold_fast.tcl)
-$(STAMPS)/eco_hold_fast: $(BUILD_DIR)/8_6_eco_slew.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/extract.tcl \
+$(STAMPS)/eco_hold_fast: $(BUILD_DIR)/8_6_eco_last.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/extract.tcl \
 		flow/scripts/eco.tcl flow/scripts/eco_hold_fast.tcl flow/constraints/shift.sdc FORCE
 	$(call stamp,ECO_MARGIN_NS HOLD_DONT_USE FAST_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL NPC_PAD_LEFT ANTENNA_ROUNDS_ROUTED DIODE_CELL)
 
-$(BUILD_DIR)/8_7_eco_hold_fast.odb: export ECO_INPUT := 8_6_eco_slew
+$(BUILD_DIR)/8_7_eco_hold_fast.odb: export ECO_INPUT := 8_6_eco_last
 $(BUILD_DIR)/8_7_eco_hold_fast.odb: export ECO_CORNER := $(FAST_CORNER)
 $(BUILD_DIR)/8_7_eco_hold_fast.odb: export ECO_CHECK := hold
 $(BUILD_DIR)/8_7_eco_hold_fast.odb: export ECO_MODE := shift
@@ -213,8 +221,8 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb flow/scripts/picture.py
 	$(PYTHON_EXE) flow/scripts/picture.py $(BUILD_DIR)/final.def $@ routed
 
 .PHONY: eco antenna eco_last eco_slew eco_hold_fast final gds
-eco_last: $(BUILD_DIR)/8_5_eco_last.odb
-eco_slew: $(BUILD_DIR)/8_6_eco_slew.odb
+eco_last: $(BUILD_DIR)/8_6_eco_last.odb
+eco_slew: $(BUILD_DIR)/8_5_eco_slew.odb
 eco_hold_fast: $(BUILD_DIR)/8_7_eco_hold_fast.odb
 eco: $(BUILD_DIR)/8_3_eco_shift.odb
 antenna: $(BUILD_DIR)/8_4_antenna.odb

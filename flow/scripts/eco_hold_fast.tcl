@@ -1,4 +1,5 @@
-# Shift-mode hold at the fast corner on the final route, after the slew ECO.
+# Shift-mode hold at the fast corner on the final route, after the slew ECO
+# and the last ECO.
 # The shift ECO (8_3_eco_shift) repairs at the slow corner, where the
 # arrivals spread most; the register-file inputs from the AXI4-Lite ports
 # then keep only a few picoseconds at ff_n40C_1v95, and the slew ECO, which

@@ -1,7 +1,8 @@
-# Last ECO on the antenna-clean route, at the slow corner: setup by sizing
-# only, as in the setup ECO (flow/scripts/eco.tcl, whose steps this script
-# repeats), and named edits for misses that sign-off found after the
-# antenna stage (runs/closure_b.rst):
+# Last ECO on the slew ECO's route (itself on the antenna-clean route), at
+# the slow corner: setup by sizing only, as in the setup ECO
+# (flow/scripts/eco.tcl, whose steps this script repeats), and named edits
+# for misses that sign-off found after the antenna stage
+# (runs/closure_b.rst):
 # - shift-mode hold at tt_025C_1v80 and ff_n40C_1v95 on the reset inputs
 #   (lite_rst_n -0.041 ns, rst_n -0.015 ns; the shift ECO repairs at the slow
 #   corner only): a delay cell in front of each synchronizer's first

@@ -1,6 +1,7 @@
 # Slew and capacitance ECO on the antenna-clean route, at the slow corner,
-# after the last ECO; the shift-mode hold ECO at the fast corner follows
-# (flow/scripts/eco_hold_fast.tcl). The global-route
+# before the last ECO (flow/scripts/eco_last.tcl), which sizes cells for the
+# setup that the splits cost; the shift-mode hold ECO at the fast corner
+# follows (flow/scripts/eco_hold_fast.tcl). The global-route
 # stage repairs most misses on global-route parasitics (runs/closure_c.rst);
 # this stage takes the few that the detailed route's detours leave.
 #
@@ -53,6 +54,31 @@ proc electrical_misses {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
+# The slew over the SDC's limit, summed over the pins over it, in ns. The
+# stage judges its rounds by this sum and by the count of capacitance
+# misses, not by the count of pins: in the trial on run r2's last ECO
+# database (runs/closure_i.rst) one round of 12 splits took the worst slew
+# from 2.86 to 1.39 ns and the sum from 13.26 to 6.81 ns, while the count
+# rose from 37 to 56 pins, since the antenna repair on the rerouted nets put
+# 22 diodes on two nets that were already over the limit, and every diode
+# counts as a pin.
+proc slew_excess {} {
+    global reports name
+    set report $reports/${name}_excess.rpt
+    report_check_types -max_slew -violators -digits 4 > $report
+    set sum 0.0
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit value slack]} {
+            set sum [expr {$sum - $slack}]
+        } elseif {[string match *VIOLATED* $line]} {
+            error "slew ECO: unparsed report line: $line"
+        }
+    }
+    close $stream
+    return $sum
+}
+
 # The nets with a pin over the slew target (the SDC's limit less the
 # margin) or over its capacitance limit, with their pins, for the plan.
 # Clock nets and nets of ports are left out and counted.
@@ -95,6 +121,11 @@ proc write_slew_nets {file target} {
         }
         set net_name [get_full_name $net]
         if {[dict exists $seen $net_name]} continue
+        # The worst nets first (the report lists the pins by slack), at most
+        # ECO_SLEW_MAX_NETS a round: in run r2 a round of 44 nets took the
+        # misses from 37 to 119 and a round of the 12 worst halved the
+        # slew over the limit (runs/closure_i.rst)
+        if {$index >= $::env(ECO_SLEW_MAX_NETS)} break
         dict set seen $net_name 1
         set db_net [sta::sta_to_db_net $net]
         # Nets with input or bidirectional ports, or with more than one
@@ -382,13 +413,17 @@ proc net_pins {net} {
 extract $::env(ECO_INPUT)
 set before [expr {[sta::worst_slack_cmd max] * 1e9}]
 set misses_before [electrical_misses]
-puts [format "setup at %s before the ECO: %.3f ns, %d slew or capacitance misses" $corner $before $misses_before]
+set excess_before [slew_excess]
+set cap_before [sta::max_capacitance_violation_count]
+puts [format "setup at %s before the ECO: %.3f ns, %d slew or capacitance misses, %.2f ns of slew over the limit" $corner $before $misses_before $excess_before]
 set limit $::env(ECO_SLEW_LIMIT_NS)
 set target [expr {$limit * (1.0 - $::env(ECO_SLEW_MARGIN))}]
 set log {}
 set input $::env(ECO_INPUT)
 set antennas 0
 set round_misses $misses_before
+set round_excess $excess_before
+set best {}
 set route_stopped ""
 set row_moves 0
 set row_move_um 0.0
@@ -470,6 +505,11 @@ for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
         route_changed_nets
         global_connect
         set antennas [repair_route_antennas]
+        # Each round's database is filled and whole, so that the stage can
+        # keep it when a later round's route stops
+        filler_placement $::env(FILL_CELLS)
+        global_connect
+        check_placement
     } message]} {
         set route_stopped "round $round: the route stopped ($message)"
         puts "slew ECO $route_stopped"
@@ -480,66 +520,80 @@ for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
     extract $input
     set slack [expr {[sta::worst_slack_cmd max] * 1e9}]
     set misses [electrical_misses]
-    lappend log [format "round %d: %s; setup %.3f ns, %d slew or capacitance misses" $round $summary $slack $misses]
+    set excess [slew_excess]
+    set cap [sta::max_capacitance_violation_count]
+    lappend log [format "round %d: %s; setup %.3f ns, %d slew or capacitance misses, %.2f ns of slew over the limit" $round $summary $slack $misses $excess]
     puts [lindex $log end]
     # The rounds plan on the target, below the limit, so that one round
     # takes the pins near the limit too; once none is over the limit itself
     # the stage stops, since each further round costs a route and may cost
     # setup (on the rebuild of runs/closure_e.rst a third round, after a
     # second with none over, took setup from -0.183 to -0.361 ns).
-    if {$misses == 0} break
-    # A round that leaves as many misses as it found, or more, ends the
-    # stage: on the route of the 26% outline the first round took 18 misses
-    # to 54 and setup to -0.32 ns, three more rounds took 76 minutes and
-    # left 26 misses, and the guard below dropped the result
-    # (runs/closure_g.rst).
-    if {$misses >= $round_misses} {
-        puts "slew ECO: round $round left $misses misses of $round_misses, so no further round runs"
+    # A round that leaves as much slew over the limit as it found, or more,
+    # more capacitance misses, or a net over the antenna ratio, ends the
+    # stage, and the round before it stands: on the route of the 26%
+    # outline the first round took 18 misses to 54 and setup to -0.32 ns,
+    # three more rounds took 76 minutes and left 26 misses, and the guard
+    # below dropped the result (runs/closure_g.rst); in the trial on run
+    # r2's antenna stage (runs/closure_i.rst) the second round left 1.94 ns
+    # over the limit and the third 3.12 ns.
+    if {$excess >= $round_excess || $cap > $cap_before || $antennas > 0} {
+        puts [format "slew ECO: round %d left %.2f ns of slew over the limit against %.2f, %d capacitance misses and %d nets over the antenna ratio, so no further round runs" \
+            $round $excess $round_excess $cap $antennas]
         break
     }
+    set best [dict create round $round input $input slack $slack misses $misses excess $excess cap $cap]
     set round_misses $misses
+    set round_excess $excess
+    if {$misses == 0} break
 }
 
-puts "slew ECO: $antennas nets over the antenna ratio after the route"
-if {$antennas > 0 && $route_stopped eq ""} { error "$antennas nets over the antenna ratio after the slew ECO" }
-
-# The stage is kept only if it lowered the misses and left setup met, or no
-# worse than it found it; otherwise its input passes on unchanged. The
-# decision reads the last round's extraction, since fill adds no wire, and a
-# dropped result is neither filled nor checked: on the rebuild of
-# runs/closure_e.rst an antenna diode abutted a tie cell after the first round, and
-# check_placement stopped the stage on the padding (DPL-0033) of a result
-# that setup (-0.361 ns) would have dropped anyway.
+# The stage keeps the last round that lowered the slew over the limit, if
+# against its input it lowered that sum, added no capacitance miss, and left
+# setup met or within ECO_SLEW_SETUP_LOSS_NS of what it found (the last ECO,
+# which sizes cells for setup, follows); otherwise its input passes on
+# unchanged. The rounds' databases are filled and checked, and the decision
+# reads their extractions. A round whose fill or placement check fails
+# counts as stopped: on the rebuild of runs/closure_e.rst an antenna diode
+# abutted a tie cell after the first round, and check_placement stopped the
+# stage on the padding (DPL-0033).
 set kept ""
-if {$log eq ""} {
-    set after $before
-    set misses_after $misses_before
-} else {
-    set after $slack
-    set misses_after $misses
-}
 if {$route_stopped ne ""} {
     lappend log $route_stopped
 }
-if {$route_stopped ne "" || $misses_after >= $misses_before || ($after < 0 && $after < $before - 0.001)} {
+if {[dict size $best]} {
+    set after [dict get $best slack]
+    set misses_after [dict get $best misses]
+    set excess_after [dict get $best excess]
+    set cap_after [dict get $best cap]
+} else {
+    set after $before
+    set misses_after $misses_before
+    set excess_after $excess_before
+    set cap_after $cap_before
+}
+if {![dict size $best] || $excess_after >= $excess_before || $cap_after > $cap_before
+        || ($after < 0 && $after < $before - $::env(ECO_SLEW_SETUP_LOSS_NS))} {
     file copy -force $::env(BUILD_DIR)/$::env(ECO_INPUT).odb $::env(BUILD_DIR)/$name.odb
     file mtime $::env(BUILD_DIR)/$name.odb [clock seconds]
     set kept "; the ECO was dropped, so the stage passes $::env(ECO_INPUT) on unchanged"
-    puts "slew ECO dropped: setup $after ns and $misses_after misses after it, $before ns and $misses_before before"
+    puts [format "slew ECO dropped: setup %.3f ns, %d misses and %.2f ns of slew over the limit after it; %.3f ns, %d and %.2f before" \
+        $after $misses_after $excess_after $before $misses_before $excess_before]
 } else {
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement
-    write_checkpoint $name
-    extract $name
-    set after [expr {[sta::worst_slack_cmd max] * 1e9}]
-    set misses_after [electrical_misses]
-    report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 > $reports/${name}_paths_after.txt
-    report_check_types -max_slew -max_capacitance -violators -digits 3 > $reports/${name}_electrical_after.rpt
+    set best_round [dict get $best round]
+    file copy -force $::env(BUILD_DIR)/[dict get $best input].odb $::env(BUILD_DIR)/$name.odb
+    file mtime $::env(BUILD_DIR)/$name.odb [clock seconds]
+    set kept "; round $best_round's database is kept"
+    puts "slew ECO: round $best_round's database is kept"
+    if {$best_round == [llength [lsearch -all -glob $log {round *: slew plan*}]]} {
+        # The session holds the kept round's database and extraction
+        report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 > $reports/${name}_paths_after.txt
+        report_check_types -max_slew -max_capacitance -violators -digits 3 > $reports/${name}_electrical_after.rpt
+    }
 }
 set record [open $reports/$name.txt w]
-puts $record [format "%s mode, setup at %s: %.3f ns before, %.3f ns after; slew or capacitance misses %d before, %d after%s" \
-    $::env(ECO_MODE) $corner $before $after $misses_before $misses_after $kept]
+puts $record [format "%s mode, setup at %s: %.3f ns before, %.3f ns after; slew or capacitance misses %d before, %d after; slew over the limit %.2f ns before, %.2f ns after%s" \
+    $::env(ECO_MODE) $corner $before $after $misses_before $misses_after $excess_before $excess_after $kept]
 foreach line $log {
     puts $record $line
 }
