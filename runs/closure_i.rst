@@ -191,6 +191,99 @@ free near the pins. Every ECO stage of the flow works this way (setup, hold,
 last, slew); the setup and last ECOs change few nets and routed well, the
 slew ECO changes 88 at once in the fullest strips.
 
+Fewer nets a round
+------------------
+
+The count of pins over the limit hides what a round does. A trial of the
+stage on run r2's last ECO database with only the 12 worst nets in its
+round (``ECO_SLEW_MARGIN=-0.4``, one round) read, on the round's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Pins over 0.75 ns (diodes among them)
+     - Slew over the limit, summed (ns)
+     - Worst (ns)
+     - Setup (ns)
+   * - before
+     - 37 (4)
+     - 13.26
+     - 2.86
+     - -0.025
+   * - after one round of 12 nets
+     - 56 (26)
+     - 6.81
+     - 1.39
+     - -0.073
+
+B0's ``din0[28]``, ``din0[14]``, B1's ``din0[29]`` and ``wire13952/A`` left
+the list, and F1's ``din0[17]`` went from 2.29 to 1.15 ns. The count rose
+because the antenna repair of the round put 22 diodes on two nets of the
+re-despreader that were already over the limit (0.86 ns), and each diode
+is a pin. The stage judged by the count and dropped the round.
+
+Commit ``83f0cda`` changes the stage accordingly:
+
+- a round takes at most ``ECO_SLEW_MAX_NETS`` (12) nets, the worst first;
+- rounds and the result are judged by the slew over the limit summed over
+  the pins, and by the count of capacitance misses, not by the count of
+  pins;
+- each round's database is filled and checked, and when a later round's
+  route stops, the last complete round is judged and kept;
+- the stage runs before the last ECO (``8_5_eco_slew``, then
+  ``8_6_eco_last``), which sizes cells for the setup that the splits cost,
+  and may lose up to ``ECO_SLEW_SETUP_LOSS_NS`` (0.15 ns) of setup where
+  setup ends below zero.
+
+The changed stage order was tried by hand on run r2's antenna-stage
+database (``8_4_antenna``), with the stage's script as it stood before the
+third point (a worse round still ended the stage on its own figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ns)
+     - Pins over (diodes)
+     - Slew over the limit (ns)
+   * - antenna stage's database
+     - -0.301
+     - 37
+     - 13.24
+   * - slew ECO round 1 (12 nets)
+     - -0.313
+     - 57
+     - 11.04
+   * - round 2 (12 nets)
+     - -0.421
+     - 19
+     - 1.94
+   * - round 3 (12 nets)
+     - -0.557
+     - 17
+     - 3.12
+   * - last ECO on round 2's database
+     - -0.032
+     - 19 (4)
+     - 1.94, worst 1.20 (a split buffer's input)
+   * - run r2 as built (last ECO, then the slew ECO dropped)
+     - -0.025
+     - 37 (4)
+     - 13.24, worst 2.86
+
+Round 3 made things worse, and the script of that trial then judged round
+3 and dropped all three rounds; the stage now keeps round 2 in such a
+case. The last ECO took setup from -0.421 to -0.032 ns on round 2's
+database, about where it ends in run r2 (-0.025 ns), with a seventh of the
+slew over the limit. The hand trial is not the flow's run: the stages after
+it (fast hold ECO, revision A's growth, sign-off) did not run on it, and
+the last ECO's setup miss remains. The stage's final script ran once by hand
+on run r2's last ECO database with one round (``ECO_SLEW_ROUNDS=1``): it
+kept round 1 (setup -0.073 ns, 6.81 ns over the limit against 13.24) and
+wrote the round's filled database as its own; a later round that stops or
+worsens was not exercised.
+
 The global route's layer split
 ------------------------------
 
@@ -257,6 +350,8 @@ What is open
   flow lays no metal fill and the configuration does not ask for the kit's
   density rules.
 - Setup -0.025 ns at ss in function mode, one endpoint.
-- The slew ECO's change keeps the stage running to its end but has not
-  yet lowered the misses on any route.
+- The slew ECO's order and rounds of ``83f0cda`` were tried by hand on run
+  r2's databases only (section *Fewer nets a round*); no ``make signoff``
+  has run with them. The next whole run is the test of this change, and
+  the release run must come after it.
 - Utilization and die area as in :doc:`closure_g`.
