@@ -501,3 +501,14 @@ specification) and :doc:`mutants` (bench, coverage and mutants).
      - 68; 156; 1,933
      -
      -
+   * - :doc:`closure_i` (slew ECO by hand on run r2's antenna database: two
+       rounds of the 12 worst nets, then the last ECO; 1.94 ns of slew over
+       the limit against 13.24)
+     - 83f0cda (script before its last change)
+     - last ECO, by hand
+     - -0.032
+     -
+     -
+     -
+     - 0 markers
+     -
