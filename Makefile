@@ -49,8 +49,8 @@ ci: function flow_ci early checker xcheck accuracy probes
 # scan stage, whose stitched netlist revision B takes, then revision B's
 # layout to GDS and its views, then revision A's, which is revision B's last
 # ECO database with the north strip added (flow/scripts/grow_north.tcl), then
-# on each revision the command in both modes at every corner and the
-# project's own scripts. Revision B's frozen items and abstract are judged
+# on each revision, side by side, the command in both modes at every corner
+# and the project's own scripts. Revision B's frozen items and abstract are judged
 # against revision A's. Every item runs, and the target fails if any failed.
 # signoff_revision does one revision (REVISION=a or b) whose layout is built.
 .PHONY: signoff signoff_revision own_checks power_sources
@@ -62,8 +62,10 @@ signoff:
 		|| { status=1; tail -20 build/b/logs/make_layout.log; }; \
 	$(MAKE) REVISION=a BUILD_DIR=build/a gds handoff > build/a/logs/make_layout.log 2>&1 \
 		|| { status=1; tail -20 build/a/logs/make_layout.log; }; \
-	$(MAKE) REVISION=a BUILD_DIR=build/a signoff_revision || status=1; \
-	$(MAKE) REVISION=b BUILD_DIR=build/b signoff_revision || status=1; \
+	$(MAKE) REVISION=a BUILD_DIR=build/a signoff_revision > build/a/logs/make_signoff.log 2>&1 & revision_a=$$!; \
+	$(MAKE) REVISION=b BUILD_DIR=build/b signoff_revision > build/b/logs/make_signoff.log 2>&1 || status=1; \
+	wait $$revision_a || status=1; \
+	tail -n 3 build/a/logs/make_signoff.log build/b/logs/make_signoff.log; \
 	exit $$status
 
 # The feed points of the sign-off configuration follow the power grid's

@@ -18,10 +18,10 @@ export GROUTE_KEPT_BUFFER := sky130_fd_sc_hd__buf_8
 # one round after 25, so the repair is left to the rounds after the detailed
 # route (ANTENNA_ROUNDS) until the congestion is lower.
 export ANTENNA_ITERATIONS := 0
-# The route repeats exactly only at one thread count. Seven served when both
-# revisions routed side by side, each on about half the machine, and stays,
-# so that revision B's route repeats the one that runs/closure_g.rst records.
-export ROUTE_THREADS := 7
+# The route repeats exactly only at one thread count. Revision B routes
+# alone, and revision A is its database with the north strip added, so the
+# route takes twelve of the machine's fifteen threads.
+export ROUTE_THREADS := 12
 # The detailed route runs to the router's own limit of rounds and stops
 # early once it is clean. At the former placement density of 0.62 it stalled
 # (10,927 markers after five rounds at 30%, 11,769 after seven at 40%; see

@@ -9,8 +9,10 @@ module control #(
 ) (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               ready_rst_n,
     input  logic               clk_lite,
     input  logic               lite_rst_n,
+    input  logic               lite_ready_rst_n,
     input  logic               clk_lite_en,
 
     input  logic [11:0]        s_axil_awaddr,
@@ -174,6 +176,7 @@ module control #(
     ) registers (
         .clk               (clk_lite),
         .rst_n             (lite_rst_n),
+        .ready_rst_n       (lite_ready_rst_n),
         .s_axil_awaddr     (s_axil_awaddr),
         .s_axil_awvalid    (s_axil_awvalid),
         .s_axil_awready    (s_axil_awready),
@@ -266,15 +269,11 @@ module control #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             receive_state <= RECEIVE_IDLE;
-            s_axis_tready <= 1'b0;
             beat_count <= 12'd0;
             preamble_passed <= 1'b0;
             stray_count <= 32'd0;
         end else begin
             receive_state <= receive_state_next;
-            // Ready falls in the cycle after beat 3071 is taken at the pins, so
-            // no beat of the next burst waits inside the block.
-            s_axis_tready <= receive_state_next != RECEIVE_WAIT && !(s_axis_tvalid && s_axis_tready && last_beat_at_pins);
             if (burst_begins) begin
                 beat_count <= 12'd1;
                 preamble_passed <= 1'b0;
@@ -287,6 +286,18 @@ module control #(
             if (stray_beat) begin
                 stray_count <= stray_count + 32'd1;
             end
+        end
+    end
+
+    // Ready falls in the cycle after beat 3071 is taken at the pins, so no
+    // beat of the next burst waits inside the block. Its reset acts one edge
+    // ahead of the domain's, so that no beat is taken at the edge at which
+    // the input stage is cleared.
+    always_ff @(posedge clk) begin
+        if (!ready_rst_n) begin
+            s_axis_tready <= 1'b0;
+        end else begin
+            s_axis_tready <= receive_state_next != RECEIVE_WAIT && !(s_axis_tvalid && s_axis_tready && last_beat_at_pins);
         end
     end
 

@@ -1,7 +1,8 @@
 // AXI4-Lite slave and configuration registers on clk_lite.
 // Ready rises at the first edge that sees the valids, and the transfer
-// completes at the next edge with the address and data that the pin registers
-// took at the first one. The response is held from then until it is accepted.
+// completes at the next edge, if the valids are still high, with the address
+// and data that the pin registers took at the first one. The response is held
+// from then until it is accepted.
 // Events and the clk-domain registers come from flops that change only at clk
 // edges, so every path into this domain is a single clk cycle.
 module register_file #(
@@ -9,6 +10,7 @@ module register_file #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        ready_rst_n,
 
     input  logic [11:0] s_axil_awaddr,
     input  logic        s_axil_awvalid,
@@ -86,6 +88,8 @@ module register_file #(
     logic [9:0]  read_word;
     logic        write_ready;
     logic        read_ready;
+    logic        write_taken;
+    logic        read_taken;
 
     logic [3:0]  irq_enable;
     logic [3:0]  irq_status;
@@ -106,14 +110,28 @@ module register_file #(
         read_word <= s_axil_araddr[11:2];
     end
 
+    // Readies fall one edge ahead of the domain's reset, and a transfer is
+    // taken only where the valids are still high at the ready's edge: a
+    // master in reset drops its valids at once.
+    always_ff @(posedge clk) begin
+        if (!ready_rst_n) begin
+            write_ready <= 1'b0;
+            read_ready <= 1'b0;
+        end else begin
+            write_ready <= s_axil_awvalid && s_axil_wvalid && !write_ready && !s_axil_bvalid;
+            read_ready <= s_axil_arvalid && !read_ready && !s_axil_rvalid;
+        end
+    end
+
+    assign write_taken = write_ready && s_axil_awvalid && s_axil_wvalid;
+    assign read_taken = read_ready && s_axil_arvalid;
+
     // Write channel handshake
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            write_ready <= 1'b0;
             s_axil_bvalid <= 1'b0;
         end else begin
-            write_ready <= s_axil_awvalid && s_axil_wvalid && !write_ready && !s_axil_bvalid;
-            if (write_ready) begin
+            if (write_taken) begin
                 s_axil_bvalid <= 1'b1;
             end else if (s_axil_bready) begin
                 s_axil_bvalid <= 1'b0;
@@ -128,12 +146,10 @@ module register_file #(
     // Read channel handshake
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            read_ready <= 1'b0;
             s_axil_rvalid <= 1'b0;
             s_axil_rdata <= 32'd0;
         end else begin
-            read_ready <= s_axil_arvalid && !read_ready && !s_axil_rvalid;
-            if (read_ready) begin
+            if (read_taken) begin
                 s_axil_rvalid <= 1'b1;
                 s_axil_rdata <= read_value;
             end else if (s_axil_rready) begin
@@ -146,11 +162,11 @@ module register_file #(
     assign s_axil_rresp = 2'b00;
 
     // Set wins over a clear in the same cycle
-    assign irq_status_clear = (write_ready && write_word == IRQ_STATUS_WORD && write_strobe[0]) ? write_data[3:0] : 4'd0;
-    assign error_clear = write_ready && write_word == ERROR_WORD && write_strobe[0] && write_data[0];
+    assign irq_status_clear = (write_taken && write_word == IRQ_STATUS_WORD && write_strobe[0]) ? write_data[3:0] : 4'd0;
+    assign error_clear = write_taken && write_word == ERROR_WORD && write_strobe[0] && write_data[0];
     assign irq_status_next = (irq_status & ~irq_status_clear) | {stray_event, parity_event, weak_event, done_event};
     assign error_next = (error_flag && !error_clear) || parity_event;
-    assign irq_enable_next = (write_ready && write_word == IRQ_ENABLE_WORD && write_strobe[0]) ? write_data[3:0] : irq_enable;
+    assign irq_enable_next = (write_taken && write_word == IRQ_ENABLE_WORD && write_strobe[0]) ? write_data[3:0] : irq_enable;
 
     // Configuration registers
     always_ff @(posedge clk) begin
@@ -166,7 +182,7 @@ module register_file #(
             inject_rail <= 1'b0;
             inject_carry <= 4'd0;
             inject_hypothesis <= 8'd0;
-        end else if (write_ready) begin
+        end else if (write_taken) begin
             case (write_word)
                 CTRL_WORD: begin
                     if (write_strobe[0]) begin
