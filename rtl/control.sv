@@ -9,10 +9,8 @@ module control #(
 ) (
     input  logic               clk,
     input  logic               rst_n,
-    input  logic               ready_rst_n,
     input  logic               clk_lite,
     input  logic               lite_rst_n,
-    input  logic               lite_ready_rst_n,
     input  logic               clk_lite_en,
 
     input  logic [11:0]        s_axil_awaddr,
@@ -176,7 +174,6 @@ module control #(
     ) registers (
         .clk               (clk_lite),
         .rst_n             (lite_rst_n),
-        .ready_rst_n       (lite_ready_rst_n),
         .s_axil_awaddr     (s_axil_awaddr),
         .s_axil_awvalid    (s_axil_awvalid),
         .s_axil_awready    (s_axil_awready),
@@ -290,11 +287,11 @@ module control #(
     end
 
     // Ready falls in the cycle after beat 3071 is taken at the pins, so no
-    // beat of the next burst waits inside the block. Its reset acts one edge
-    // ahead of the domain's, so that no beat is taken at the edge at which
-    // the input stage is cleared.
-    always_ff @(posedge clk) begin
-        if (!ready_rst_n) begin
+    // beat of the next burst waits inside the block. The synchronized reset
+    // clears it at once, one edge ahead of the domain, so that no beat is
+    // taken at the edge at which the input stage is cleared.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             s_axis_tready <= 1'b0;
         end else begin
             s_axis_tready <= receive_state_next != RECEIVE_WAIT && !(s_axis_tvalid && s_axis_tready && last_beat_at_pins);

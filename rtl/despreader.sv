@@ -46,9 +46,7 @@ module despreader #(
     // Clocks and resets
     logic clk_lite;
     logic main_reset_n;
-    logic main_ready_reset_n;
     logic lite_reset_n;
-    logic lite_ready_reset_n;
     logic bank_clock;
     logic estimator_clock;
     logic redespreader_clock;
@@ -105,11 +103,10 @@ module despreader #(
     assign scan_out = 8'd0;
 
     reset_sync main_reset_sync (
-        .clk               (clk),
-        .reset_n_in        (rst_n),
-        .test_mode         (test_mode),
-        .reset_n_out       (main_reset_n),
-        .ready_reset_n_out (main_ready_reset_n)
+        .clk         (clk),
+        .reset_n_in  (rst_n),
+        .test_mode   (test_mode),
+        .reset_n_out (main_reset_n)
     );
 
     // clk_lite_en goes to the latch unregistered, so clk_lite keeps the fabric clock's phase
@@ -121,11 +118,10 @@ module despreader #(
     );
 
     reset_sync lite_reset_sync (
-        .clk               (clk_lite),
-        .reset_n_in        (lite_rst_n),
-        .test_mode         (test_mode),
-        .reset_n_out       (lite_reset_n),
-        .ready_reset_n_out (lite_ready_reset_n)
+        .clk         (clk_lite),
+        .reset_n_in  (lite_rst_n),
+        .test_mode   (test_mode),
+        .reset_n_out (lite_reset_n)
     );
 
     clock_gate bank_clock_gate (
@@ -154,10 +150,8 @@ module despreader #(
     ) control (
         .clk                       (clk),
         .rst_n                     (main_reset_n),
-        .ready_rst_n               (main_ready_reset_n),
         .clk_lite                  (clk_lite),
         .lite_rst_n                (lite_reset_n),
-        .lite_ready_rst_n          (lite_ready_reset_n),
         .clk_lite_en               (clk_lite_en),
         .s_axil_awaddr             (s_axil_awaddr),
         .s_axil_awvalid            (s_axil_awvalid),

@@ -10,7 +10,6 @@ module register_file #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        ready_rst_n,
 
     input  logic [11:0] s_axil_awaddr,
     input  logic        s_axil_awvalid,
@@ -110,11 +109,11 @@ module register_file #(
         read_word <= s_axil_araddr[11:2];
     end
 
-    // Readies fall one edge ahead of the domain's reset, and a transfer is
-    // taken only where the valids are still high at the ready's edge: a
-    // master in reset drops its valids at once.
-    always_ff @(posedge clk) begin
-        if (!ready_rst_n) begin
+    // The synchronized reset clears the readies at once, one edge ahead of
+    // the domain. A transfer is taken only where the valids are still high
+    // at the ready's edge, since a master in reset drops its valids at once.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             write_ready <= 1'b0;
             read_ready <= 1'b0;
         end else begin

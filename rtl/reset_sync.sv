@@ -3,8 +3,7 @@ module reset_sync (
     input  logic clk,
     input  logic reset_n_in,
     input  logic test_mode,
-    output logic reset_n_out,
-    output logic ready_reset_n_out
+    output logic reset_n_out
 );
 
     logic stage_1;
@@ -17,10 +16,5 @@ module reset_sync (
 
     // Shift mode drives the reset straight from its pin
     assign reset_n_out = test_mode ? reset_n_in : stage_2;
-
-    // The readies at the ports fall one edge ahead of the domain, so that no
-    // transfer is taken at the edge that clears the logic behind them, and
-    // rise with it.
-    assign ready_reset_n_out = test_mode ? reset_n_in : stage_1 && stage_2;
 
 endmodule
