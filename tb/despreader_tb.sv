@@ -574,14 +574,37 @@ module despreader_tb;
     bit          held_response = 1'b0;
     bit          held_read = 1'b0;
     logic [31:0] held_read_data = 32'd0;
+    bit          held_write_ready = 1'b0;
+    bit          held_read_ready = 1'b0;
+    int          writes_open = 0;
+    int          reads_open = 0;
 
     always begin
         bit response_ready;
         bit read_ready;
+        bit write_offered;
+        bit read_offered;
         @(posedge fabric_clock);
         response_ready = s_axil_bready;
         read_ready = s_axil_rready;
+        write_offered = s_axil_awvalid;
+        read_offered = s_axil_arvalid;
         #(input_delay / 2);
+
+        // Open transfers, which a reset of the domain ends
+        if (write_offered && held_write_ready)
+            writes_open++;
+        if (response_ready && held_response)
+            writes_open--;
+        if (read_offered && held_read_ready)
+            reads_open++;
+        if (read_ready && held_read)
+            reads_open--;
+        if (!lite_reset_history[2]) begin
+            writes_open = 0;
+            reads_open = 0;
+        end
+
         if (!lite_reset_history[2] && (s_axil_awready || s_axil_wready || s_axil_bvalid || s_axil_arready || s_axil_rvalid
                                        || irq || parity_err))
             fail($sformatf("fabric edge %0d: an AXI4-Lite ready or valid, irq or parity_err is high while clk_lite is in reset",
@@ -602,10 +625,16 @@ module despreader_tb;
             end
             if (parity_err && !parity_allowed)
                 fail($sformatf("fabric edge %0d: parity_err high with no error injected", fabric_edges));
+            if (s_axil_bvalid && writes_open <= 0)
+                fail($sformatf("fabric edge %0d: bvalid with no write taken", fabric_edges));
+            if (s_axil_rvalid && reads_open <= 0)
+                fail($sformatf("fabric edge %0d: rvalid with no read taken", fabric_edges));
         end
         held_response = s_axil_bvalid;
         held_read = s_axil_rvalid;
         held_read_data = s_axil_rdata;
+        held_write_ready = s_axil_awready;
+        held_read_ready = s_axil_arready;
     end
 
     // AXI4-Lite master on the fabric clock
@@ -665,6 +694,21 @@ module despreader_tb;
     logic [31:0] request_mask = 32'h0;
     string       request_what = "";
     logic [31:0] reply_data = 32'h0;
+    bit          request_dropped = 1'b0;
+
+    // A master in reset drops its valids at once and gives up its access
+    bit          access_open = 1'b0;
+    bit          access_dropped = 1'b0;
+
+    always @(negedge lite_rst_n)
+        if (access_open) begin
+            s_axil_awvalid = 1'b0;
+            s_axil_wvalid = 1'b0;
+            s_axil_arvalid = 1'b0;
+            s_axil_bready = 1'b0;
+            s_axil_rready = 1'b0;
+            access_dropped = 1'b1;
+        end
 
     initial begin : lite_master
         bit address_taken;
@@ -689,6 +733,8 @@ module despreader_tb;
             read_done = !request_read;
             reply_data = 32'd0;
             waited = 0;
+            access_dropped = 1'b0;
+            access_open = 1'b1;
             if (request_write) begin
                 s_axil_awaddr = request_write_address;
                 s_axil_awvalid = 1'b1;
@@ -705,6 +751,8 @@ module despreader_tb;
             while (!(write_done && read_done)) begin
                 fabric_step();
                 waited++;
+                if (access_dropped)
+                    break;
 
                 // Transfers at the edge just passed
                 address_now = s_axil_awvalid && seen_awready;
@@ -747,7 +795,11 @@ module despreader_tb;
                     break;
                 end
             end
-            if (request_check && (reply_data & request_mask) !== (request_expected & request_mask))
+            access_open = 1'b0;
+            request_dropped = access_dropped;
+            if (request_check && access_dropped)
+                fail($sformatf("%s: read of register 0x%03h dropped by lite_rst_n", request_what, request_read_address));
+            else if (request_check && (reply_data & request_mask) !== (request_expected & request_mask))
                 fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", request_what,
                                request_read_address, reply_data, request_expected, request_mask));
             request_finished = 1'b1;
@@ -996,6 +1048,127 @@ module despreader_tb;
         expect_register(STATUS, 32'h3, what, 32'h2);
     endtask
 
+    // Beat 0 offered for the third clk edge after rst_n falls, the edge that
+    // clears the input stage. It must wait and be taken in the first cycle
+    // out of reset, at the fourth edge after rst_n rises.
+    task automatic beat_at_main_reset();
+        int     job;
+        longint fall;
+        string  what;
+        clock_step();
+        fall = cycle;
+        what = $sformatf("beat 0 offered for the third clk edge after rst_n fell at cycle %0d", fall);
+        $display("%s", what);
+        fork
+            pulse_main_reset(4);
+            begin
+                clock_step();
+                @(negedge clk);
+                job = push_burst(0);
+                @(negedge clk);
+                if (!(s_axis_tvalid && s_axis_tuser))
+                    fail($sformatf("%s: beat 0 not offered", what));
+            end
+        join
+        wait_source_beat(job, 0);
+        if (job_start[job] < 0) begin
+            fail($sformatf("%s: taken while the clk domain is in reset", what));
+
+            // Lost, so no packet is expected for it
+            job_dropped[job] = 1'b1;
+            void'(expect_jobs.pop_back());
+            wait_source_idle();
+        end
+        else begin
+            if (job_start[job] != fall + 8)
+                fail($sformatf("%s: taken at edge %0d after the fall, expected edge 8", what, job_start[job] - fall));
+            wait_packet(job);
+            check_after_packet(job, 1'b0, 1'b0);
+        end
+    endtask
+
+    // To just after edge L0, at which the write's ready rises
+    task automatic wait_write_ready(output longint ready_cycle);
+        while (!s_axil_awready)
+            clock_step();
+        ready_cycle = cycle;
+    endtask
+
+    // A write of SPREAD_CODE and a read, dropped with lite_rst_n in either clk
+    // cycle before the handshake edge L1, while beat 0 of a burst is taken at
+    // L1 or one clk edge later. The reset acts at L3, so the burst copies the
+    // code written before.
+    task automatic code_write_at_lite_reset(input bit late_fall, input bit late_beat);
+        int          job;
+        longint      ready_cycle;
+        logic [31:0] value;
+        string       what;
+        what = $sformatf("SPREAD_CODE write and read dropped by lite_rst_n in phase %0d, beat 0 at L1 + %0d", late_fall,
+                         late_beat);
+        $display("%s", what);
+        fork
+            lite_access(1'b1, SPREAD_CODE, ~case_config[3], 4'hF, 1'b1, SPREAD_CODE, value);
+            begin
+                wait_write_ready(ready_cycle);
+                fork
+                    begin
+                        if (late_fall)
+                            clock_step();
+                        pulse_lite_reset(8);
+                    end
+                    begin
+                        if (late_beat)
+                            clock_step();
+                        @(negedge clk);
+                        job = push_burst(0);
+                    end
+                join
+            end
+        join
+        if (!request_dropped)
+            fail($sformatf("%s: the access was not dropped", what));
+        if (job_start[job] != ready_cycle + 2 + late_beat)
+            fail($sformatf("%s: beat 0 taken at cycle %0d, expected %0d", what, job_start[job], ready_cycle + 2 + late_beat));
+        expect_register(SPREAD_CODE, 32'h0, what);
+        wait_packet(job);
+        check_after_packet(job, 1'b0, 1'b0);
+    endtask
+
+    // A write of IRQ_STATUS or IRQ_ENABLE dropped with lite_rst_n leaves irq
+    // as it was until the reset acts at L3
+    task automatic irq_write_at_lite_reset(input logic [11:0] address, input logic [31:0] data, input bit expected_irq,
+                                           input bit late_fall);
+        longint ready_cycle;
+        string  what;
+        what = $sformatf("write of 0x%08h to 0x%03h dropped by lite_rst_n in phase %0d", data, address, late_fall);
+        $display("%s", what);
+        expect_register(IRQ_STATUS, DONE, {what, ", before"}, DONE);
+        expect_pins(expected_irq, 1'b0, {what, ", before"});
+        fork
+            lite_write(address, data);
+            begin
+                wait_write_ready(ready_cycle);
+                fork
+                    begin
+                        if (late_fall)
+                            clock_step();
+                        pulse_lite_reset(8);
+                    end
+                    repeat (2) begin
+                        @(posedge fabric_clock);
+                        #(input_delay);
+                        if (irq !== expected_irq)
+                            fail($sformatf("%s: irq %0d after fabric edge %0d, before the reset acts", what, irq, fabric_edges));
+                    end
+                join
+            end
+        join
+        if (!request_dropped)
+            fail($sformatf("%s: the write was not dropped", what));
+        expect_register(address, 32'h0, what);
+        expect_pins(1'b0, 1'b0, what);
+    endtask
+
     // Tests
     task automatic test_workload();
         int jobs [MOST_BURSTS];
@@ -1181,12 +1354,22 @@ module despreader_tb;
             fail($sformatf("%s: output after the resets", what));
         configure();
         run_burst(2 % case_bursts);
+
+        // Resets that fall just before a transfer's edge, each packet leaving DONE set
+        first_phase = seed % 2;
+        beat_at_main_reset();
+        irq_write_at_lite_reset(IRQ_ENABLE, DONE, 1'b0, first_phase);
+        configure();
+        code_write_at_lite_reset(first_phase, 1 - first_phase);
+        lite_write(IRQ_ENABLE, DONE);
+        irq_write_at_lite_reset(IRQ_STATUS, DONE, 1'b1, 1 - first_phase);
     endtask
 
     task automatic test_registers();
         logic [11:0] rw [8];
         logic [31:0] value;
         logic [31:0] pattern;
+        logic [31:0] reset_value;
         rw = '{CTRL, PRE_CODE0, PRE_CODE1, SPREAD_CODE, TRACK, THRESHOLD, IRQ_ENABLE, INJECT};
         load_case("workload");
 
@@ -1219,6 +1402,14 @@ module despreader_tb;
         end
         expect_lite_reset_values("registers restored");
 
+        // The last write before lite_rst_n stays at the address and data pins, and must not come back after the reset
+        foreach (rw[i]) begin
+            reset_value = (rw[i] == TRACK) ? 32'h22 : 32'h0;
+            lite_write(rw[i], writable(rw[i]) ^ reset_value);
+            pulse_lite_reset(8);
+            expect_register(rw[i], reset_value, "written just before lite_rst_n");
+        end
+
         // Read-only and unmapped writes are ignored, address bits 1:0 too
         lite_write(ID, 32'h0);
         expect_register(ID, identity(), "write to ID");
@@ -1228,6 +1419,14 @@ module despreader_tb;
         end
         lite_write(12'h01C, 32'hFFFF_FFFF);
         expect_register(12'h01C, 32'h0, "write to an unmapped address");
+
+        // Aliases above the map
+        foreach (rw[i])
+            for (int bit_index = 7; bit_index < 12; bit_index++) begin
+                lite_write(rw[i] ^ (12'h1 << bit_index), 32'hFFFF_FFFF);
+                expect_register(rw[i] ^ (12'h1 << bit_index), 32'h0, "alias above the map");
+                expect_register(rw[i], (rw[i] == TRACK) ? 32'h22 : 32'h0, "write to an alias above the map");
+            end
         expect_lite_reset_values("after writes to read-only and unmapped addresses");
         lite_write(PRE_CODE0 | 12'h2, 32'h1234_5678);
         expect_register(PRE_CODE0 | 12'h3, 32'h1234_5678, "address bits 1:0");
@@ -1282,6 +1481,14 @@ module despreader_tb;
         check_after_packet(job, 1'b0, 1'b0);
         expect_register(ERROR, 32'h1, "check carry injected");
         expect_pins(1'b1, 1'b1, "check carry injected");
+
+        // W1C of aliases above the map
+        for (int bit_index = 7; bit_index < 12; bit_index++) begin
+            lite_write(ERROR ^ (12'h1 << bit_index), 32'h1);
+            lite_write(IRQ_STATUS ^ (12'h1 << bit_index), 32'hF);
+        end
+        expect_register(ERROR, 32'h1, "W1C of aliases above the map");
+        expect_register(IRQ_STATUS, DONE | PARITY, "W1C of aliases above the map", DONE | PARITY);
 
         // irq follows IRQ_STATUS & IRQ_ENABLE
         lite_write(IRQ_ENABLE, 32'h0);
