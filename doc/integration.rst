@@ -143,13 +143,10 @@ clock pin rests on the macros' typical-only view and is an estimate. The
 earlier trees read over the limits: 4.773 ns and 0.835 ns at ss_100C_1v60
 at the 26% outline before the tree was rebuilt (``runs/closure_h.rst``).
 The margin at the slow corner is 0.075 ns, and a later change to the tree
-or to an ECO stage must be read again before the top balances against it;
-the last ECO's useful skew keeps a register's clock within 3.47 ns. The
-clock leaves the pin through an inverting trunk (``clkinv_16``, with a
-buffer at a trunk end where the sense would arrive inverted), so the
-trunk's nets carry an inverted clock between its cells; every register and
-macro pin takes it true. The figures at each corner for a routed database
-come from ``scripts/clock_tree_report.tcl`` on its extracted parasitics.
+or to an ECO stage must be read again before the top balances against it.
+The tree itself is described in :doc:`specification` (Clocks, resets and
+modes). The figures at each corner for a routed database come from
+``scripts/clock_tree_report.tcl`` on its extracted parasitics.
 
 ``rst_n`` and ``lite_rst_n`` are asynchronous to the block and are
 synchronized inside it. Their minimum low times are in :doc:`interface`.

@@ -243,9 +243,16 @@ Register map
 
 32-bit registers on 12-bit byte addresses. Addresses are word aligned (bits
 1:0 are ignored). A read of an unmapped address returns 0 and a write to one
-is ignored. Every response is OKAY. Byte strobes apply to every writable
-register. RW fields are copied into the ``clk`` domain when a burst starts,
-except ``CTRL.ENABLE``, which is read live.
+is ignored. Bits outside the fields listed below read as 0 and ignore
+writes. Every response is OKAY. Byte strobes apply to every writable
+register.
+
+``PRE_CODE0``, ``PRE_CODE1``, ``SPREAD_CODE``, ``TRACK``, ``THRESHOLD`` and
+``INJECT`` are copied into the ``clk`` domain when a burst starts, and
+``CTRL.ENABLE`` decides whether a beat with ``s_axis_tuser`` starts one.
+Both happen at the ``clk`` edge after the one that accepts that beat, so a
+write taken at the accepting edge or earlier applies to the burst.
+``IRQ_ENABLE`` acts on ``irq`` at once, at the edge that takes the write.
 
 .. list-table::
    :header-rows: 1
@@ -311,27 +318,31 @@ except ``CTRL.ENABLE``, which is read live.
      - RW
      - 0
      - [0] ``ENABLE``, [1] ``TARGET`` (0 check carry, 1 predicted parity),
-       [2] ``RAIL`` (0 I, 1 Q), [7:4] ``CARRY`` (1 to 13), [15:8] ``HYPOTHESIS``
+       [2] ``RAIL`` (0 I, 1 Q), [7:4] ``CARRY`` (1 to 13), [15:8] ``HYPOTHESIS``.
+       With ``TARGET`` 0 a ``CARRY`` outside 1 to 13 injects nothing, and so
+       does a ``HYPOTHESIS`` of ``N_HYP`` or more
    * - 0x030
      - ``LAST_HYPOTHESIS``
      - RO
      - 0
-     - record word 0 of the last burst
+     - record word 0 of the last burst. The four ``LAST_*`` registers take
+       their words at one ``clk`` edge, when the burst's estimation ends: the
+       edge before the one at which ``m_axis_tvalid`` rises with record word 0
    * - 0x034
      - ``LAST_DOPPLER``
      - RO
      - 0
-     - record word 1 of the last burst
+     - record word 1 of the last burst, taken with ``LAST_HYPOTHESIS``
    * - 0x038
      - ``LAST_RATE``
      - RO
      - 0
-     - record word 2 of the last burst
+     - record word 2 of the last burst, taken with ``LAST_HYPOTHESIS``
    * - 0x03C
      - ``LAST_ENERGY``
      - RO
      - 0
-     - record word 3 of the last burst
+     - record word 3 of the last burst, taken with ``LAST_HYPOTHESIS``
    * - 0x040
      - ``BURST_COUNT``
      - RO
@@ -346,25 +357,45 @@ except ``CTRL.ENABLE``, which is read live.
      - ``STATUS``
      - RO
      - 0
-     - [0] receiving, [1] busy (a burst is in flight)
+     - [0] receiving, from the ``clk`` edge after the one that accepts beat 0
+       to the ``clk`` edge after the one that accepts beat 3,071. [1] busy
+       (a burst is in flight), from the same start to the edge at which
+       ``s_axis_tready`` rises again (Bursts and packets)
 
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
 ``parity_err`` follows ``ERROR[0]``. ``LAST_*``, the counters and ``STATUS``
 live in the ``clk`` domain and are cleared by ``rst_n``. The other registers
 live in the ``clk_lite`` domain and are cleared by ``lite_rst_n``.
 
+Events reach the registers a few ``clk`` edges after their cause. ``DONE``
+sets at the second or third ``clk`` edge after the one that accepts the
+packet's last word, at the first of the two that is a ``clk_lite`` edge, and
+``STRAY`` sets in the same way after the edge that accepts the stray beat.
+``BURST_COUNT`` counts at the first ``clk`` edge after the one that accepts
+the last word, and ``STRAY_COUNT`` at the first after the one that accepts
+the stray beat. ``WEAK`` sets at the first or second ``clk`` edge after the
+one at which ``LAST_*`` take the record, again at the first of the two that
+is a ``clk_lite`` edge. ``irq`` and ``parity_err`` change at the same edge
+as the bits that drive them.
+
 AXI4-Lite behaviour
 -------------------
 
-- A write is taken when ``awvalid`` and ``wvalid`` are both high and no write
-  response is pending; ``awready`` and ``wready`` are then high together for
-  one ``clk_lite`` cycle. ``bvalid`` follows one cycle later and stays high
-  until ``bready``.
-- A read is taken when ``arvalid`` is high and no read data is pending.
-  ``rvalid`` follows one cycle later with the data and stays high until
-  ``rready``.
-- Reads and writes are independent. A read taken in the same cycle as a write
-  to the same register returns the value from before the write.
+- A write starts when ``awvalid`` and ``wvalid`` are both high and no write
+  response is pending. ``awready`` and ``wready`` are then high together for
+  one ``clk_lite`` cycle. At the edge that ends it the write is performed and
+  ``bvalid`` rises, which stays high until ``bready``.
+- A read starts when ``arvalid`` is high and no read data is pending.
+  ``arready`` is then high for one ``clk_lite`` cycle, and ``rvalid`` rises
+  with the data at the edge that ends it and stays high until ``rready``.
+- A write is performed only where ``awvalid`` and ``wvalid`` are still high
+  at the edge that ends the ready's cycle, and a read only where ``arvalid``
+  is. A request changes no register, status bit or response without a
+  handshake at the ports, so one whose valids have dropped by then has no
+  effect and gets no response.
+- Reads and writes are independent. A read returns the value from before
+  the edge that takes it, so a read taken at the same edge as a write to
+  the same register returns the value from before the write.
 - A W1C write and a hardware set of the same bit in the same cycle leave the
   bit set.
 - The AXI4-Lite outputs change only at rising edges of ``clk_lite``, which are
@@ -376,10 +407,12 @@ Bursts and packets
 Normal operation. While idle and enabled, ``s_axis_tready`` is high and beats
 without ``s_axis_tuser`` are accepted and discarded. A beat with
 ``s_axis_tuser`` high starts a burst as beat 0. Beats 1 to 3,071 are taken as
-they come, with any gaps. After beat 3,071 ``s_axis_tready`` stays low until
-the last word of the packet has been accepted, so exactly one burst is in
-flight. The record words leave when the estimator has finished, and the
-symbols follow as the re-despreader makes them.
+they come, with any gaps. ``s_axis_tready`` falls at the edge that accepts
+beat 3,071 and rises again at the ``clk`` edge after the one that accepts
+the packet's last word, or at the second edge after the one that accepts
+beat 3,071 where that is later, so exactly one burst is in flight. The
+record words leave when the estimator has finished, and the symbols follow
+as the re-despreader makes them.
 
 From the acceptance of beat 0 to the acceptance of the last symbol at most
 12,500 cycles pass, provided that the input delivers one beat per cycle and
@@ -405,24 +438,26 @@ Special cases:
        started
    * - ``lite_rst_n`` during a burst
      - the burst completes with the values copied at its start; events that
-       reach the ``clk_lite`` domain while it is in reset are lost
+       reach the ``clk_lite`` domain while it is in reset are lost.
+       ``CTRL.ENABLE`` is then 0, so no burst starts until it is written
    * - injection while ``ERROR[0]`` is set
      - the bit stays set and ``IRQ_STATUS.PARITY`` is set again
    * - ``m_axis_tready`` low
      - the re-despreader stops when its output buffer is full and continues
        when the receiver is ready
    * - ``rst_n`` during a burst
-     - the burst is abandoned: ``m_axis_tvalid`` falls at the third rising
-       edge of ``clk`` after ``rst_n`` falls, so a packet can end without ``m_axis_tlast``; the
-       receiver must drop a partial packet on ``rst_n``. After the reset the
-       block is idle and discards beats until the next ``s_axis_tuser``
+     - the burst is abandoned: ``s_axis_tready`` and ``m_axis_tvalid`` fall
+       as given under Resets, so a packet can end without ``m_axis_tlast``;
+       the receiver must drop a partial packet on ``rst_n``. After the reset
+       the block is idle and discards beats until the next ``s_axis_tuser``
 
 Resets
 ------
 
 Each reset is synchronized in its own domain, both assertion and release, by
-a two-flop ``reset_sync``, and acts on every flip-flop of its domain as a
-synchronous reset. So every path between the two domains changes only at a
+a two-flop ``reset_sync``, and acts on the flip-flops of its domain as a
+synchronous reset, except pipeline data registers such as ``m_axis_tdata``,
+which need none. So every path between the two domains changes only at a
 timed clock edge, whatever the reset does. In shift mode (``test_mode`` high)
 the ports drive the internal resets directly.
 
@@ -437,7 +472,13 @@ the ports drive the internal resets directly.
      - burst sequencer, bank, estimator, re-despreader, stream ports
        (``s_axis_tready`` and ``m_axis_tvalid`` low), ``LAST_*``, counters,
        ``STATUS``
-     - register file, ``irq``, ``parity_err``, memory contents
+     - register file, ``irq``, ``parity_err``, memory contents. The
+       flip-flops that hold an event (``DONE``, ``WEAK``, ``PARITY``,
+       ``STRAY``) for the register file are in the ``clk`` domain and are
+       cleared, so an event caused at the edge at which ``rst_n`` acts, or up
+       to two ``clk`` edges before it, can be lost. For example, a packet
+       whose last word is accepted one edge before is delivered whole, and
+       ``DONE`` does not set
      - 4 ``clk`` cycles
    * - ``lite_rst_n``
      - register file, ``IRQ_*``, ``ERROR``, ``INJECT``, AXI4-Lite handshake
@@ -446,10 +487,27 @@ the ports drive the internal resets directly.
      - 8 ``clk`` cycles (4 ``clk_lite`` cycles)
 
 The synchronizer takes two edges of its domain's clock, so the registers of
-the domain are cleared at the third rising edge after the port falls, and the
-first edge out of reset is the third after the port rises. For ``clk_lite``
-these are edges of ``clk_lite``, every second ``clk`` edge. The minimum lengths let the
-synchronizer see the pulse with one cycle to spare, and every pipeline clears
-in one cycle of the internal reset. While a domain is in reset, none of its
-ports accepts a transfer. The two resets may be asserted together or apart in
-any order.
+the domain (``m_axis_tvalid``, ``bvalid`` and ``rvalid`` among them) are
+cleared at the third rising edge after the port falls, which is the edge at
+which the reset acts (a unit whose clock gate was closed, at the fourth), and
+the first edge out of reset is the third after the port rises. For ``clk_lite`` these are edges of ``clk_lite``, every second
+``clk`` edge. The readies (``s_axis_tready`` in the ``clk`` domain,
+``awready``, ``wready`` and ``arready`` in the ``clk_lite`` domain) are
+cleared by a second output of the synchronizer, which is low while either of
+its two stages is low. They fall at the second edge after the port falls, so
+that no transfer is accepted at the edge at which the domain is cleared, and
+from the first edge out of reset they follow their handshakes again
+(``s_axis_tready`` rises there). While a domain is in reset, none of its
+ports accepts a transfer.
+
+A transfer accepted at the second edge or earlier meets the reset like the
+rest of the domain's state. A beat is discarded, with the burst that it
+belongs to. An AXI4-Lite request is performed, and ``bvalid`` and ``rvalid``
+fall at the third edge whether or not the response has been accepted. A
+master in reset drops its valids (*AMBA AXI and ACE Protocol
+Specification*, section A3.1.2), so a request whose valids drop with
+``lite_rst_n`` has no effect and gets no response (AXI4-Lite behaviour).
+
+The minimum lengths let the synchronizer see the pulse with one cycle to
+spare, and every pipeline clears in one cycle of the internal reset. The two
+resets may be asserted together or apart in any order.

@@ -365,17 +365,36 @@ synchronously (:doc:`interface`, Resets). An asynchronous assertion would let
 bits of one configuration copy clear before a ``clk`` edge and others after
 it, and static timing does not follow a clear pin to an output.
 
-The clock tree is built by the flow's own script. A trunk of nine
-``clkbuf_16`` runs from a root beside the clock pin east along the south
-strip, and east to the band between the FFT memories, north through it and
-then east along the north strip. Nineteen taps along the strips, in the
-rows' gaps and in the band each
-drive a copy of every unit clock gate that has sinks there, or a buffer for
-the free clock, so every gated register is exactly one gate deep. Each macro
-clock pin has a tap of its own. Delay cells ahead of the tap drivers balance
-the taps, because the tree builder does not balance across separate nets.
-The lite clock gate is one of the gates copied, and ``clk_lite_en`` drives the
-enable of every copy directly.
+The clock tree is built by the flow's own script
+(``flow/scripts/cts.tcl``). The trunk's root stands beside the clock pin in
+the west channel next to B0, and its net runs east along the die's margin
+under B0 to a second cell at the foot of the gap between B0 and B1. From
+there one branch runs north to the south strip and east along it, and the
+other north through the gap and the band between the FFT memories and east
+along the north strip. A branch longer than 800 um gets repeaters spaced
+evenly along it. The trunk cells are ``clkinv_16``, which drive a trunk
+segment faster than ``clkbuf_16`` does, so the trunk's nets carry the clock
+inverted and true in turn. Taps hang only on the six trunk ends, and an end
+whose input carries the clock true is a ``clkbuf_16`` instead, so every tap
+receives the clock true. An end that feeds more than six taps gets parallel
+cells of its own kind beside it.
+
+There are 21 taps: six along each strip, four in the rows' gaps between
+macros, two in the west channel beside B0 and K, and three in the band.
+Each sink joins the nearest tap, and each tap drives a copy of every unit
+clock gate that has sinks there, or a ``clkbuf_4`` for the free clock,
+so every gated register is exactly one gate deep. A group of fewer than 8
+sinks joins the nearest tap of its own domain, and a group of more than 180
+is split into parts with a driver each. Each macro clock pin has a tap of
+its own. The tree builder makes the local tree below each tap driver, and
+delay cells (``clkbuf_2``) ahead of the tap drivers then balance the taps,
+because the tree builder does not balance across separate nets. A sink
+still early by two delay cells or more then gets delay cells of its own.
+The lite clock gate is one of the gates copied, and ``clk_lite_en`` drives
+the enable of every copy directly. After the route the last ECO can give a register
+that misses setup, or meets it by less than 0.02 ns, a ``clkbuf_1`` of its
+own in front of its clock pin (useful skew), only where its clock then
+still arrives within 3.47 ns at the slow corner.
 
 In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both
 are 1, every clock gate passes ``scan_clk``, and the resets bypass their
@@ -390,10 +409,8 @@ The floorplan and its derivation are in :doc:`floorplan`.
 RTL status
 ----------
 
-RTL freeze is declared at commit ``f626d62``, the last change to the RTL
-(the energy ring as a packed array, for the sign-off's name match). The
-whole sign-off run of revision A on the flow of commit ``50f558a`` proved
-the final netlist equal to this RTL (the ``rtl`` check, 7 of 7 items), and
-the bench covers 99.6% of its lines and 99.5% of its branches. From here
-on, an RTL change needs a reason from a report, a review or a failing test,
-and its commit records that reason.
+RTL freeze is declared at commit ``e87a956``, because it holds the last
+change to the RTL (the readies' reset edge and the AXI4-Lite handshake).
+No sign-off run has yet been made on this RTL. From here on, an RTL change
+needs a reason from a report, a review or a failing test, and its commit
+records that reason.
