@@ -456,8 +456,8 @@ Resets
 
 Each reset is synchronized in its own domain, both assertion and release, by
 a two-flop ``reset_sync``, and acts on the flip-flops of its domain as a
-synchronous reset, except pipeline data registers such as ``m_axis_tdata``,
-which need none. So every path between the two domains changes only at a
+synchronous reset, except the readies (below) and pipeline data registers
+such as ``m_axis_tdata``, which need none. So every path between the two domains changes only at a
 timed clock edge, whatever the reset does. In shift mode (``test_mode`` high)
 the ports drive the internal resets directly.
 
@@ -492,11 +492,11 @@ cleared at the third rising edge after the port falls, which is the edge at
 which the reset acts (a unit whose clock gate was closed, at the fourth), and
 the first edge out of reset is the third after the port rises. For ``clk_lite`` these are edges of ``clk_lite``, every second
 ``clk`` edge. The readies (``s_axis_tready`` in the ``clk`` domain,
-``awready``, ``wready`` and ``arready`` in the ``clk_lite`` domain) are
-cleared by a second output of the synchronizer, which is low while either of
-its two stages is low. They fall at the second edge after the port falls, so
-that no transfer is accepted at the edge at which the domain is cleared, and
-from the first edge out of reset they follow their handshakes again
+``awready``, ``wready`` and ``arready`` in the ``clk_lite`` domain) are the
+exception: the internal reset clears them at once, through an asynchronous
+clear, so they fall just after the second edge after the port falls, and no
+transfer is accepted at the edge at which the domain is cleared. From the
+first edge out of reset they follow their handshakes again
 (``s_axis_tready`` rises there). While a domain is in reset, none of its
 ports accepts a transfer.
 

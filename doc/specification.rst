@@ -365,6 +365,16 @@ synchronously (:doc:`interface`, Resets). An asynchronous assertion would let
 bits of one configuration copy clear before a ``clk`` edge and others after
 it, and static timing does not follow a clear pin to an output.
 
+The four readies are the exception. Each is one flip-flop next to its pin,
+with an asynchronous clear from the synchronizer's output, so that it falls
+just after the edge at which the internal reset is asserted, one edge before
+the domain is cleared, and no transfer is taken at the edge that clears the
+logic behind the port. A synchronous clear one edge earlier would need the
+synchronizer's first stage, which must feed only the second. The release is
+timed as a recovery and removal check at the ready's clock pin. The fall at
+the pin is not timed, since static timing does not follow the clear pin; it
+comes from a flip-flop of the same clock, one cycle before the next edge.
+
 The clock tree is built by the flow's own script
 (``flow/scripts/cts.tcl``). The trunk's root stands beside the clock pin in
 the west channel next to B0, and its net runs east along the die's margin
@@ -409,8 +419,7 @@ The floorplan and its derivation are in :doc:`floorplan`.
 RTL status
 ----------
 
-RTL freeze is declared at commit ``e87a956``, because it holds the last
-change to the RTL (the readies' reset edge and the AXI4-Lite handshake).
-No sign-off run has yet been made on this RTL. From here on, an RTL change
+RTL freeze is declared at commit ``99419a2``, which holds the last change
+to the RTL (the readies' reset edge and the AXI4-Lite handshake). From here on, an RTL change
 needs a reason from a report, a review or a failing test, and its commit
 records that reason.
