@@ -10,9 +10,12 @@ the specification (:doc:`specification`).
 Ports
 -----
 
-All ports are single-bit or packed vectors. Every output is driven by a
-flip-flop next to its pin, and every input but ``clk``, ``clk_lite_en``,
-``rst_n`` and ``lite_rst_n`` is captured in a flip-flop next to its pin.
+All ports are single-bit or packed vectors. Every output but the constant
+responses (``s_axil_bresp`` and ``s_axil_rresp``) is driven by a flip-flop
+next to its pin, so no input reaches an output in the same cycle. The data,
+address, strobe and ``s_axis_tuser`` inputs are captured in flip-flops next
+to their pins. The valid and ready inputs, ``clk_lite_en``, the resets,
+``scan_en`` and ``test_mode`` also act through logic inside the block.
 
 .. list-table::
    :header-rows: 1
