@@ -150,6 +150,12 @@ modes). The figures at each corner for a routed database come from
 
 ``rst_n`` and ``lite_rst_n`` are asynchronous to the block and are
 synchronized inside it. Their minimum low times are in :doc:`interface`.
+The four readies (``s_axis_tready``, ``s_axil_awready``, ``s_axil_wready``
+and ``s_axil_arready``) fall at a reset through an asynchronous clear from
+the synchronizer's output, just after the second edge after the reset pin
+falls. Static timing does not follow a clear pin, so the timing models hold
+no arc for that fall. Their release is timed inside the block as a recovery
+check.
 
 Power
 -----
