@@ -96,6 +96,14 @@ export PLACE_DENSITY := 0.44
 export PLACE_BINS := 256
 export PLACE_OVERFLOW := 0.13
 export PLACE_CHANNEL_BLOCKAGES := 1
+# Revision B's global placer also stays out of the south strip west of F1's
+# east edge. F1 reaches the core's west edge, so logic there reaches K only
+# over F1: in run r5 the placer put 2,794 of the bank's cells there, 591 of
+# the global route's overflow of 1,358 lay over F1 on the bank's nets, and
+# the detailed route still had 5,667 markers after nine passes. With the
+# strip kept free the overflow was 153 (runs/closure_k.rst). Revision A's
+# placement only orders the scan chains, so it stays as it was.
+export PLACE_SOUTH_WEST_BLOCKAGE := $(if $(filter b,$(REVISION)),1,0)
 export PORT_BUFFER := sky130_fd_sc_hd__buf_4
 
 # Clock tree trial

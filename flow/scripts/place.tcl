@@ -184,6 +184,20 @@ if {$::env(PLACE_CHANNEL_BLOCKAGES)} {
     if {$gaps != 4} { error "soft placement blockages over $gaps gaps, expected 4" }
 }
 
+# The south strip west of F1
+# F1 reaches the core's west edge, so a cell there reaches K and the north
+# strip only over F1, whose met1 and met2 are taken. The bank's logic
+# belongs beside K, and the placer split it across F1 in one run.
+if {$::env(PLACE_SOUTH_WEST_BLOCKAGE)} {
+    foreach {name x0 y0 x1 y1} $regions {
+        if {$name ne "south strip, west"} continue
+        set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+            [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+        $blockage setSoft
+        puts "soft placement blockage over the $name"
+    }
+}
+
 # Global placement
 # The placer's own bin grid of 512 x 512 (bins about one row high) diverged
 # here near overflow 0.2, with the wirelength growing twentyfold, so the
