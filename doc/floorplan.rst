@@ -169,7 +169,11 @@ estimator, the north strip beside ``K`` the bank, and the south strip the
 re-despreader and the buffer's registers. The gaps between the macros of the
 south and north rows carry wires only: soft placement blockages keep the
 global placer out of them, and only legalization and repair put a few cells
-there. The placement density target is 0.44, a little above the cells'
+there. In revision B a soft blockage also covers the south strip west of
+``F1``'s east edge. ``F1`` reaches the core's west edge, so a cell there
+reaches ``K`` and the north strip only over ``F1``, and the placer once put
+a third of the bank there (``runs/closure_k.rst``). Revision A's placement
+only orders the scan chains, so it has no such blockage. The placement density target is 0.44, a little above the cells'
 share of the free rows (0.37 at the placer's count), and the placer stops
 at an overflow of 0.13. Starting density by region after global placement
 (``build/a/reports/5_place_density_start.txt``, commit ``0089ab5``):
