@@ -447,9 +447,6 @@ otherwise; area is the standard-cell area without fill.
      -
      -
      -
-
-Records without layout: :doc:`model_accuracy` (the model against the
-specification) and :doc:`mutants` (bench, coverage and mutants).
    * - :doc:`closure_h` (run h, revision B, west channel's taps; slew ECO
        stopped on DRT-0352; scratch sign-off of its last ECO database)
      - 9c2a1dc
@@ -563,3 +560,27 @@ specification) and :doc:`mutants` (bench, coverage and mutants).
      - 92 (run r2's)
      - 0 markers
      - 435,847 (A)
+   * - :doc:`closure_k` (run r5: ``make signoff`` from a clean clone, the
+       reset mend; stopped)
+     - 99419a2
+     - revision B's detailed route, 5,667 markers after nine passes
+     - -2.916 (global route)
+     - -91.385
+     -
+     - 1,358
+     - 5,667 markers
+     -
+   * - :doc:`closure_k` (trial t1: run r5's stitched netlist, revision B
+       kept out of the south strip west of ``F1``)
+     - 4e9b42a
+     - revision B's first antenna round (stopped); route clean after 29
+       passes, then setup, hold and shift ECOs
+     - -0.172
+     -
+     - -0.013 (func, ff)
+     - 153
+     - 0 markers
+     -
+
+Records without layout: :doc:`model_accuracy` (the model against the
+specification) and :doc:`mutants` (bench, coverage and mutants).
