@@ -202,8 +202,10 @@ The ECO stages on the extracted route:
 The recovery and removal checks of the four readies' clears passed at
 every stage (removal +0.44 ns at ff on ``s_axis_tready``). The antenna
 stage found 575 nets over the ratio and put in 2,646 diodes in its first
-round; trial t1 was stopped during that round's detailed route, about
-3 h 45 min after its placement started. Its build folder holds revision A
+round. That round's detailed route had 17,152 markers after its first pass
+and 640 after its ninth, 24 minutes in (17,152, 5,240, 4,706, 2,310, 1,419,
+1,096, 942, 792, 640), and trial t1 was stopped there, about 3 h 45 min
+after its placement started. Its build folder holds revision A
 through its stitched netlist (run r5's, at ``99419a2``) and revision B
 through the shift-mode hold ECO, at ``4e9b42a``, and nothing after that
 commit changes a stage's inputs.
