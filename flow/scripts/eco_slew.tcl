@@ -172,7 +172,7 @@ proc write_slew_nets {file target} {
             set ::slew_pin($index,$k) $pin
             puts $out [join [list P $index $k $role [[[$term getInst] getMaster] getName] $x $y \
                 [format %.4f [get_property $pin slew_max]] [dict exists $over [get_full_name $pin]] \
-                [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t]
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [expr {[[$term getInst] isDoNotTouch] ? 1 : 0}]] \t]
             incr k
         }
         # An output port is a load at its pin's place, with the slew that
@@ -185,7 +185,7 @@ proc write_slew_nets {file target} {
             puts $out [join [list P $index $k load PORT \
                 [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
                 [format %.4f $slew] [dict exists $over $port_name] \
-                [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t]
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0] \t]
             incr k
         }
     }
@@ -210,7 +210,11 @@ proc write_slew_nets {file target} {
 proc eco_slew_resize {index master} {
     foreach {key pin} [array get ::slew_pin $index,*] {
         if {[lindex $pin 0] ne "port" && [get_property $pin direction] eq "output"} {
-            replace_cell [get_cells -of_objects $pin] $master
+            set cell [get_cells -of_objects $pin]
+            if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+                error "slew ECO: the plan resizes the kept cell [get_full_name $cell] of net $index"
+            }
+            replace_cell $cell $master
             return
         }
     }

@@ -2,8 +2,9 @@
 """Plan of the slew ECO (flow/scripts/eco_slew.tcl) on a routed database.
 
 Input: the nets over the slew target or a capacitance limit, as the ECO
-session writes them (one N line per net, then a P line per pin, and M lines
-for the macros' outlines), and a DEF of the same database, whose routes give
+session writes them (one N line per net, then a P line per pin with a last
+field of 1 where the pin's cell is kept, and M and R lines for the macros'
+outlines and the rows), and a DEF of the same database, whose routes give
 each net's real wire from its driver to each load.
 
 Each net gets one edit a round:
@@ -30,7 +31,8 @@ Each net gets one edit a round:
   buf_16 that drove 1,267 um took a scan input's path from +0.745 to
   -0.184 ns;
 - buffer at the driver: else a buffer beside the driver takes every load
-  (complex gates at their largest size, flip-flops, latches, macro outputs).
+  (complex gates at their largest size, flip-flops, latches, macro outputs,
+  and kept cells, whose master may not change).
 
 Antenna diodes are no loads of the plan: the session takes a split or
 buffered net's diodes off (they hold the new route to the old one's path;
@@ -79,11 +81,13 @@ def read_nets(path):
             if fields[0] == 'N':
                 nets[int(fields[1])] = {'name': fields[2], 'pins': []}
             elif fields[0] == 'P':
+                if len(fields) != 14 or fields[13] not in ('0', '1'):
+                    raise ValueError('unparsed line in %s: %r' % (path, line))
                 idx, pin, role, master, x, y, slew, over = fields[1:9]
                 nets[int(idx)]['pins'].append({
                     'index': int(pin), 'role': role, 'master': master,
                     'x': int(x), 'y': int(y), 'slew': float(slew), 'over': over == '1',
-                    'box': tuple(int(v) for v in fields[9:13])})
+                    'box': tuple(int(v) for v in fields[9:13]), 'kept': fields[13] == '1'})
             elif fields[0] == 'M':
                 macros.append(tuple(int(v) for v in fields[2:6]))
             elif fields[0] == 'R':
@@ -349,6 +353,12 @@ def main():
         driver = drivers[0]
         over = [p for p in loads if p['over']]
         cell = driver['master'][len(LIB):] if driver['master'].startswith(LIB) else None
+        # A kept cell (the checker's, flow/scripts/floorplan.tcl) keeps its
+        # master: the database refuses to change it (ODB-0368, which stopped
+        # the stage on an inverter of the checker in run r6), so its net is
+        # split or buffered at the driver as for a complex gate
+        if driver['kept']:
+            cell = None
         route = routes.get(unescape(net['name']))
         far_um = 0.0
         plan = None
