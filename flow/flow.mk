@@ -32,11 +32,13 @@ PYTHON_EXE ?= python3
 
 FORCE:
 
-# $(call stamp,settings): the hashes of the prerequisites and the named settings
+# $(call stamp,settings): the hashes of the prerequisites and the named settings.
+# The new list has the shell's process number in its name: make signoff runs
+# the two revisions' sign-off side by side, and both walk revision B's stamps.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); $(foreach v,$(1),echo '$(v)=$($(v))';) } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@{ sha256sum $(filter-out FORCE,$^); $(foreach v,$(1),echo '$(v)=$($(v))';) } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$(@F): inputs changed"; fi
 endef
 
 # $(call stage,script,log): one OpenROAD session
