@@ -286,6 +286,10 @@ proc eco_slew_buffer {index cell x y pins} {
     lassign [row_point $x $y] x y
     set loads [lmap k $pins {set ::slew_pin($index,$k)}]
     set db_net [sta::sta_to_db_net $::slew_net($index)]
+    # A kept net (the checker's) refuses the diodes' removal too (ODB-0372
+    # in run r6's third round), so its mark is lifted first
+    set kept [$db_net isDoNotTouch]
+    $db_net setDoNotTouch 0
     remove_diodes $db_net
     # A net into an output port: the buffer takes every load of the net,
     # which the plan gives it, since the port is not a pin that
@@ -295,13 +299,11 @@ proc eco_slew_buffer {index cell x y pins} {
         if {[llength $loads] != [llength [$db_net getITerms]] + [llength [$db_net getBTerms]] - 1} {
             error "slew ECO: net $index has an output port and the plan gives its buffer only some loads"
         }
-        if {[$db_net isDoNotTouch]} { error "slew ECO: port net $index is kept" }
+        if {$kept} { error "slew ECO: port net $index is kept" }
         insert_buffer -buffer_cell $cell -net $::slew_net($index) -location [list $x $y] \
             -buffer_name eco_slew_${round}_$index -net_name eco_slew_${round}_$index
         return
     }
-    set kept [$db_net isDoNotTouch]
-    $db_net setDoNotTouch 0
     set kept_cells {}
     foreach load $loads {
         set inst [[sta::sta_to_db_pin $load] getInst]
