@@ -581,6 +581,17 @@ otherwise; area is the standard-cell area without fill.
      - 153
      - 0 markers
      -
+   * - :doc:`closure_l` (run r6: trial t1's build, then ``make signoff``;
+       the slew ECO stopped twice on kept cells and nets, mended)
+     - 41468b0, then dd44159; mend 27bc37b not yet run
+     - revision B's slew ECO, round 3 (stopped); antenna stage 575 to 2
+       nets, route clean
+     - -0.254 (slew ECO round 2)
+     -
+     - -0.013 (func, ff; the hold ECO's)
+     - 153 (trial t1's)
+     - 0 markers (antenna stage)
+     -
 
 Records without layout: :doc:`model_accuracy` (the model against the
 specification) and :doc:`mutants` (bench, coverage and mutants).
