@@ -583,7 +583,7 @@ otherwise; area is the standard-cell area without fill.
      -
    * - :doc:`closure_l` (run r6: trial t1's build, then ``make signoff``;
        the slew ECO stopped twice on kept cells and nets, mended)
-     - 41468b0, then dd44159; mend 27bc37b not yet run
+     - 41468b0, then dd44159; mend 27bc37b tried on one round only
      - revision B's slew ECO, round 3 (stopped); antenna stage 575 to 2
        nets, route clean
      - -0.254 (slew ECO round 2)

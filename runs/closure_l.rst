@@ -137,7 +137,14 @@ Commit ``27bc37b`` lifts a kept net's mark in ``eco_slew_buffer`` before
 its diodes come off, and sets it again after the edit. On the second
 round's database (``8_5_eco_slew_round2``), destroying that diode with the
 net's mark set gives ODB-0372, and with the mark lifted removes it (the
-net's pins go from 5 to 4). The whole stage has not run with this commit.
+net's pins go from 5 to 4). The stage was then run once by hand at
+``c024662`` in a scratch folder, on the second round's database as its
+input and with one round (``ECO_SLEW_ROUNDS=1``), so that its round is the
+third round of the run: the plan was the same (``driver 4, left 5, resize
+2, split 1``), three diodes came off the edited nets, the route ended clean,
+and the round left setup at -0.254 ns, 66 misses and 4.38 ns of slew over
+the limit, and was kept. That trial is not part of run r6, and the stage
+has not run from the antenna stage's database with this commit.
 
 Stage times
 -----------
