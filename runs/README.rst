@@ -582,15 +582,17 @@ otherwise; area is the standard-cell area without fill.
      - 0 markers
      -
    * - :doc:`closure_l` (run r6: trial t1's build, then ``make signoff``;
-       the slew ECO stopped twice on kept cells and nets, mended)
-     - 41468b0, then dd44159; mend 27bc37b tried on one round only
-     - revision B's slew ECO, round 3 (stopped); antenna stage 575 to 2
-       nets, route clean
-     - -0.254 (slew ECO round 2)
+       the slew ECO stopped twice on kept cells and nets, mended, then ran
+       to its end)
+     - 41468b0, then dd44159, then 1b4f7b9
+     - revision B's last ECO, detailed route (stopped at 15 markers after
+       29 passes); antenna stage 575 to 2 nets; slew ECO 108 to 62 misses,
+       routes clean
+     - -0.254 (slew ECO); -0.007 on the last ECO's own estimate
      -
      - -0.013 (func, ff; the hold ECO's)
      - 153 (trial t1's)
-     - 0 markers (antenna stage)
+     - 0 markers (slew ECO)
      -
 
 Records without layout: :doc:`model_accuracy` (the model against the

@@ -29,8 +29,9 @@ the route and ECO stages), as a run from an empty folder would. The
 antenna stage's first round repeated trial t1's figures (2,646 diodes,
 17,152 markers after the first pass and 640 after the ninth). Run r6
 reached revision B's slew ECO, which stopped twice on cells and nets that
-the flow keeps; both causes are mended, and the stage has not yet run to
-its end.
+the flow keeps. Both causes are mended, and on a third start the slew ECO
+ran to its end; the last ECO's detailed route had not ended when the run
+was stopped.
 
 Antenna stage
 -------------
@@ -146,6 +147,106 @@ and the round left setup at -0.254 ns, 66 misses and 4.38 ns of slew over
 the limit, and was kept. That trial is not part of run r6, and the stage
 has not run from the antenna stage's database with this commit.
 
+Third start: the slew ECO to its end, the last ECO
+---------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in the same clone, pulled to
+``1b4f7b9``, at 06:43 UTC. Every stamp through the antenna stage was
+unchanged, and the slew ECO's stamp had changed with ``27bc37b``, so the
+stage ran from the antenna stage's database. Its four rounds, at
+ss_100C_1v60 on each round's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Plan (12 worst nets)
+     - Setup (ns)
+     - Misses
+     - Slew over the limit (ns)
+   * - before
+     -
+     - -0.289
+     - 108
+     - 25.13
+   * - 1
+     - driver 2, left 1, split 9
+     - -0.235
+     - 103
+     - 22.10
+   * - 2
+     - driver 5, left 1, resize 2, split 4
+     - -0.254
+     - 85
+     - 7.60
+   * - 3
+     - driver 4, left 5, resize 2, split 1; 3 diodes off the edited nets
+     - -0.254
+     - 65
+     - 4.43
+   * - 4
+     - driver 1, left 11
+     - -0.254
+     - 62
+     - 4.12
+
+Rounds 1 and 2 repeated the second start's figures. Round 3 gave the hand
+trial's plan and ended at 65 misses and 4.43 ns, where the trial had
+ended at 66 and 4.38 ns; the two started from different databases of the
+same round 2 (the trial from a copy in a scratch folder), and the
+difference was not traced. Every round's detailed route ended with no
+marker. The stage kept round 4's database and took 68 min.
+
+Eleven of round 4's twelve nets were left with no edit, each driven by a
+``buf_16`` (the strongest buffer) over 1,256 to 1,672 um of route. Nine of
+them are driven by repeaters of the global route stage's ``repair_design``
+(``wire*`` cells; the four looked up, ``wire15011``, ``wire15081``,
+``wire14962`` and ``wire14963``, are in ``7_groute.odb`` and not in
+``6_cts.odb``), which stand off the straight path between the chain's
+driver and its loads. For example
+``wire15011`` stands at (1,576, 33) um, at the foot of the gap between
+``B1`` and ``B2``, while its input's driver ``place10031`` stands at
+(1,520, 500) and its two loads at (2,199, 469), so its wire goes about
+470 um back up from the gap's foot. ``wire14962``
+to ``wire14966`` carry ``redespreader._28425_`` at (1,820, 987) by way of
+(847, 1,504), (824, 171) and (1,548, 22) to a register at (1,872, 507).
+That repair runs on global-route parasitics, and the global route's
+congestion map (``7_groute_congestion.png``) is red over every strip and
+gap between the macros, and green only in the die's margins. The plan
+finds no point on a row in the middle of these routes (between 15% and 85%
+of the wire), so their middle runs off every row (the die's margins have
+none); with ``ECO_SLEW_DETOUR`` at 100 it does not try the straight
+path, and a ``buf_16`` has no larger size, so it leaves them. The routes'
+shapes were not drawn. Nothing was
+changed for this in run r6.
+
+The last ECO (``flow/scripts/eco_last.tcl``) started at 07:52. Its sizing
+took setup at ss_100C_1v60 from -0.254 to -0.007 ns on its own estimate
+(60 cells resized, 3 endpoints left), and it put the three named delay
+cells in front of the two reset synchronizers and
+``control.registers.write_data[22]``. The detailed placer moved 63 cells,
+one of them 43 um; the moved cells stand mostly between x = 1,470 and
+1,640 um and y = 440 and 555 um, where the gap between ``B1`` and ``B2``
+meets the strip under ``F0`` and ``B5``. A replay of the stage up to its
+detailed route, in a scratch folder with the committed script at four
+threads, gave the same 63 cells and 173 nets. The detailed route of those 173 nets began
+with 591 markers and had 15 after its 29th pass at 09:30; by then each pass
+took about ten minutes, and the stage allows 64 (``ECO_ROUTE_END_ITERATION``).
+The run was stopped at 10:20 UTC, 38 min into the 30th pass, with
+revision B's slew ECO as its last database.
+
+Where the markers stand. The replayed placement (written just before the
+detailed route) was routed again in the scratch folder with a marker
+report after each pass, at six threads; its passes gave the same counts as
+the run's (1,661, 1,050, 1,000, ...). After the ninth pass (564 markers),
+437 markers lay in the 50 x 50 um bin x = 1,550 to 1,600 um, y = 500 to
+550 um, and 50 more in the bin above it; 448 were shorts and 471 on met1.
+Counted over 50 um bins on the same placement, that bin holds 1,792 um2
+of cells (72% of the bin, the most of any bin) and 1,665 pins, against a
+mean of 789 pins over the 474 bins with cells. The resized cells went into
+the densest part of the placement, where their wider masters crowd the
+routed met1 round their pins.
+
 Stage times
 -----------
 
@@ -163,11 +264,11 @@ over seven hours.
 What was not run
 ----------------
 
-The slew ECO has not run to its end on this database, so neither revision
+The last ECO's detailed route did not end in run r6, so neither revision
 has a last ECO, final database, GDS, hand-off views, sign-off run or
 abstract comparison on the RTL of ``99419a2``, and ``runs/signoff.csv``
 holds run x3's figures. The routed netlist was not simulated. The run's
-build folder holds every stage of revision B through the antenna stage
-(``8_4_antenna``) and the slew ECO's two round databases; a clean clone of
-``27bc37b`` or later with that folder copied in starts at the slew ECO,
-since ``27bc37b`` changes that stage's script.
+build folder holds every stage of revision B through the slew ECO
+(``8_5_eco_slew``) and revision A through its stitched netlist; a clean
+clone of ``1b4f7b9`` or a later commit that changes no stage's inputs,
+with that folder copied in, starts at the last ECO.
