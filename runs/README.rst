@@ -585,8 +585,8 @@ otherwise; area is the standard-cell area without fill.
        the slew ECO stopped twice on kept cells and nets, mended, then ran
        to its end)
      - 41468b0, then dd44159, then 1b4f7b9
-     - revision B's last ECO, detailed route (stopped at 15 markers after
-       29 passes); antenna stage 575 to 2 nets; slew ECO 108 to 62 misses,
+     - revision B's last ECO, detailed route (stopped in its 47th pass, 15
+       markers from the 40th); antenna stage 575 to 2 nets; slew ECO 108 to 62 misses,
        routes clean
      - -0.254 (slew ECO); -0.007 on the last ECO's own estimate
      -

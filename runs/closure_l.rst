@@ -230,15 +230,15 @@ one of them 43 um; the moved cells stand mostly between x = 1,470 and
 meets the strip under ``F0`` and ``B5``. A replay of the stage up to its
 detailed route, in a scratch folder with the committed script at four
 threads, gave the same 63 cells and 173 nets. The detailed route of those 173 nets began
-with 591 markers and had 15 after its 29th pass at 09:30; by then each pass
-took about ten minutes, and the stage allows 64 (``ECO_ROUTE_END_ITERATION``).
-The run was stopped at 10:20 UTC, 38 min into the 30th pass, with
-revision B's slew ECO as its last database.
+with 1,661 markers after its first pass, had 206 after the 15th and 15
+from the 40th pass on, and the stage allows 64 (``ECO_ROUTE_END_ITERATION``).
+The 47th pass had run for 38 min when the run was stopped at 10:20 UTC,
+with revision B's slew ECO as its last database.
 
 Where the markers stand. The replayed placement (written just before the
 detailed route) was routed again in the scratch folder with a marker
 report after each pass, at six threads; its passes gave the same counts as
-the run's (1,661, 1,050, 1,000, ...). After the ninth pass (564 markers),
+the run's (1,661, 1,050, 1,000, ...). After the tenth pass (564 markers),
 437 markers lay in the 50 x 50 um bin x = 1,550 to 1,600 um, y = 500 to
 550 um, and 50 more in the bin above it; 448 were shorts and 471 on met1.
 Counted over 50 um bins on the same placement, that bin holds 1,792 um2
