@@ -247,6 +247,53 @@ mean of 789 pins over the 474 bins with cells. The resized cells went into
 the densest part of the placement, where their wider masters crowd the
 routed met1 round their pins.
 
+Trial t4: the last ECO with its neighbours' nets routed again
+---------------------------------------------------------------
+
+A trial in the scratch folder, not part of run r6 and not committed: the
+last ECO's script with one change, in which the nets of every unchanged
+cell within 10 um of a resized, moved or new cell (clock nets excepted)
+lose their wires too, so that the router lays out the crowded pins afresh.
+It ran from the slew ECO's database at 12 threads, started at 10:21 UTC.
+The sizing and the named cells were as in the run, and 2,231 nets were
+added to the changed cells' 173. Markers after each pass, against the
+run's after the same pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 1
+     - 10
+     - 15
+     - 20
+     - 25
+     - 30
+     - 31
+   * - run r6 (173 nets)
+     - 1,661
+     - 564
+     - 206
+     - 262
+     - 104
+     - 37
+     - 37
+   * - trial t4 (2,404 nets)
+     - 9,680
+     - 791
+     - 243
+     - 88
+     - 39
+     - 31
+     - 31
+
+The trial started with six times the markers, was below the run's figures
+from the 17th pass to the 28th, and then level with them (38 against 37
+after 29 passes, 31 against 37 after 30). It was stopped at 12:03 UTC in its 32nd pass, before its route
+ended, so it has no database and its timing was not read. It does not
+show that the change would end clean; the cause of the markers, resized
+cells in the placement's densest bin, stands either way.
+
 Stage times
 -----------
 
