@@ -174,6 +174,169 @@ set misses_before [electrical_misses]
 puts "mode $::env(ECO_MODE)"
 puts [format "%s at %s before the ECO: %.3f ns, %d slew or capacitance misses" $check $corner $before $misses_before]
 
+# Repeaters off the path, on the setup paths: a buffer on a path with less
+# than ECO_MARGIN_NS of setup slack that stands more than ECO_LAST_DETOUR_UM
+# outside the box of its driver and its loads (antenna diodes aside), with
+# the buffers that follow it on the path, is a chain; each chain's buffers
+# move to even steps on the straight line from the chain's driver to the
+# centre of its last buffer's loads. In run r6 the worst setup paths
+# (-0.254 and -0.120 ns) each ran through two buf_16 repeaters of the
+# global route stage's repair_design whose nets ran from the strip under
+# F0 and B5 down the gap between B1 and B2 to the die's south margin and
+# back up, 1.1 and 1.3 ns of the path, with the driver and every load in
+# the strip (runs/closure_l.rst). A chain moves only where intermediate
+# buffers drive nothing but the next one, and only where a trial global
+# route in a session of its own keeps every one of its nets within
+# ECO_LAST_DETOUR_UM of its pins' box (flow/scripts/eco_detour_probe.tcl);
+# a chain whose nets would detour again stays as it is.
+proc is_buffer {inst} {
+    return [regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]
+}
+proc term_xy {term} {
+    set box [$term getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc load_terms {inst} {
+    set terms {}
+    foreach term [[[$inst findITerm X] getNet] getITerms] {
+        if {[$term isOutputSignal] || [[[$term getInst] getMaster] getName] eq $::env(DIODE_CELL)} continue
+        lappend terms $term
+    }
+    return $terms
+}
+proc detour_chains {} {
+    global block
+    set paths [find_timing_paths -path_delay max -group_path_count $::env(ECO_LAST_DETOUR_PATHS) \
+        -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $::env(ECO_MARGIN_NS)]
+    # The instances along each path, by name, before anything else is asked
+    # of the timer
+    set sequences [lmap path $paths {
+        set names {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set term [sta::sta_to_db_pin $pin]
+            if {$term eq "NULL" || ![$term isOutputSignal]} continue
+            lappend names [[$term getInst] getName]
+        }
+        set names
+    }]
+    set margin [expr {round($::env(ECO_LAST_DETOUR_UM) * [$block getDbUnitsPerMicron])}]
+    set chains {}
+    set taken {}
+    foreach names $sequences {
+        set insts [lmap name $names {$block findInst $name}]
+        for {set i 1} {$i < [llength $insts]} {incr i} {
+            set inst [lindex $insts $i]
+            if {[dict exists $taken [$inst getName]] || ![is_buffer $inst]} continue
+            set feed [[[$inst findITerm A] getNet] getFirstOutput]
+            if {$feed eq "NULL"} continue
+            set points [list [term_xy $feed]]
+            foreach term [load_terms $inst] { lappend points [term_xy $term] }
+            set xs [lmap point $points {lindex $point 0}]
+            set ys [lmap point $points {lindex $point 1}]
+            lassign [term_xy [$inst findITerm X]] x y
+            set outside [expr {max([tcl::mathfunc::min {*}$xs] - $x, $x - [tcl::mathfunc::max {*}$xs], 0)
+                + max([tcl::mathfunc::min {*}$ys] - $y, $y - [tcl::mathfunc::max {*}$ys], 0)}]
+            if {$outside <= $margin} continue
+            # The chain: this buffer and the buffers after it on the path
+            set chain [list $inst]
+            for {set j [expr {$i + 1}]} {$j < [llength $insts] && [is_buffer [lindex $insts $j]]} {incr j} {
+                lappend chain [lindex $insts $j]
+            }
+            set single 1
+            foreach buffer [lrange $chain 0 end-1] {
+                if {[llength [load_terms $buffer]] != 1} { set single 0 }
+            }
+            foreach buffer $chain { dict set taken [$buffer getName] 1 }
+            if {!$single} {
+                puts "ECO detour: [$inst getName] left alone (its chain branches)"
+                continue
+            }
+            lappend chains [list $feed $chain]
+            set i [expr {$j - 1}]
+        }
+    }
+    return $chains
+}
+
+set detour_report [open $reports/$::env(ECO_NAME)_detours.txt w]
+set chains [detour_chains]
+set moves {}
+set number 0
+foreach entry $chains {
+    lassign $entry feed chain
+    incr number
+    lassign [term_xy $feed] dx dy
+    set loads [load_terms [lindex $chain end]]
+    set lx 0
+    set ly 0
+    foreach term $loads {
+        lassign [term_xy $term] x y
+        incr lx $x
+        incr ly $y
+    }
+    set lx [expr {$lx / [llength $loads]}]
+    set ly [expr {$ly / [llength $loads]}]
+    set k [llength $chain]
+    set step 0
+    foreach buffer $chain {
+        incr step
+        lassign [$buffer getLocation] x y
+        lappend moves [list $number [$buffer getName] [expr {$dx + ($lx - $dx) * $step / ($k + 1)}] \
+            [expr {$dy + ($ly - $dy) * $step / ($k + 1)}] $x $y]
+    }
+}
+set kept_chains {}
+if {[llength $moves]} {
+    snapshot
+    remove_fillers
+    set probe_odb $::env(BUILD_DIR)/$::env(ECO_NAME)_detour_probe.odb
+    write_db $probe_odb
+    set file [open $reports/$::env(ECO_NAME)_detour_moves.txt w]
+    foreach move $moves { puts $file [lrange $move 0 3] }
+    close $file
+    set verdict $reports/$::env(ECO_NAME)_detour_verdict.txt
+    exec env PROBE_ODB=$probe_odb PROBE_MOVES=$reports/$::env(ECO_NAME)_detour_moves.txt PROBE_VERDICT=$verdict \
+        PROBE_DETOUR_UM=$::env(ECO_LAST_DETOUR_UM) \
+        openroad -no_init -no_splash -exit flow/scripts/eco_detour_probe.tcl >@ stdout 2>@ stderr
+    file delete $probe_odb
+    set file [open $verdict]
+    set kept_chains [split [string trim [read $file]]]
+    close $file
+    if {[llength $kept_chains]} { global_route -start_incremental }
+    foreach move $moves {
+        lassign $move chain name x y x0 y0
+        set inst [$block findInst $name]
+        set um [$block getDbUnitsPerMicron]
+        if {$chain in $kept_chains} {
+            $inst setLocation $x $y
+            foreach pin {A X} {
+                foreach term [[[$inst findITerm $pin] getNet] getITerms] {
+                    if {[[[$term getInst] getMaster] getName] eq $::env(DIODE_CELL)} {
+                        puts $detour_report "chain $chain: diode [[$term getInst] getName] taken off [[$term getNet] getName]"
+                        odb::dbInst_destroy [$term getInst]
+                    }
+                }
+            }
+        }
+        puts $detour_report [format "chain %d: %s from (%.1f, %.1f) to (%.1f, %.1f) um, %s" $chain $name \
+            [expr {$x0 / double($um)}] [expr {$y0 / double($um)}] [expr {$x / double($um)}] [expr {$y / double($um)}] \
+            [expr {$chain in $kept_chains ? "moved" : "left, since the trial route detoured"}]]
+    }
+    if {[llength $kept_chains]} {
+        finish_changes
+        write_checkpoint $::env(ECO_NAME)
+        extract $::env(ECO_NAME)
+    } else {
+        filler_placement $::env(FILL_CELLS)
+        global_connect
+    }
+}
+puts $detour_report [format "%d chains found, %d moved; setup at %s after the moves: %.3f ns" \
+    [llength $chains] [llength $kept_chains] $corner [expr {[slack] * 1e9}]]
+close $detour_report
+puts "ECO detour: [llength $chains] chains found, [llength $kept_chains] moved"
+
 if {1} {
     snapshot
     remove_fillers
