@@ -61,6 +61,7 @@ while {[gets $file line] >= 0} {
     }
 }
 close $file
+file delete $guides
 
 set margin [expr {round($::env(PROBE_DETOUR_UM) * [$block getDbUnitsPerMicron])}]
 set rejected {}

@@ -188,7 +188,10 @@ puts [format "%s at %s before the ECO: %.3f ns, %d slew or capacitance misses" $
 # buffers drive nothing but the next one, and only where a trial global
 # route in a session of its own keeps every one of its nets within
 # ECO_LAST_DETOUR_UM of its pins' box (flow/scripts/eco_detour_probe.tcl);
-# a chain whose nets would detour again stays as it is.
+# a chain whose nets would detour again stays as it is. Up to
+# ECO_LAST_DETOUR_ENDPOINT_PATHS paths to each endpoint are read, since the
+# discriminator's product registers are reached through several such
+# chains, one for each operand.
 proc is_buffer {inst} {
     return [regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]
 }
@@ -207,7 +210,7 @@ proc load_terms {inst} {
 proc detour_chains {} {
     global block
     set paths [find_timing_paths -path_delay max -group_path_count $::env(ECO_LAST_DETOUR_PATHS) \
-        -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $::env(ECO_MARGIN_NS)]
+        -endpoint_path_count $::env(ECO_LAST_DETOUR_ENDPOINT_PATHS) -unique_paths_to_endpoint -slack_max $::env(ECO_MARGIN_NS)]
     # The instances along each path, by name, before anything else is asked
     # of the timer
     set sequences [lmap path $paths {
@@ -341,10 +344,17 @@ if {1} {
     snapshot
     remove_fillers
     global_route -start_incremental
-    set repair [list repair_timing -setup -setup_margin $::env(ECO_MARGIN_NS) -skip_pin_swap \
-        -skip_gate_cloning -skip_buffering -skip_buffer_removal]
-    if {[catch $repair message]} {
-        puts "ECO: repair_timing stopped ($message); its changes so far stand"
+    # Sizing, unless ECO_LAST_SIZING is 0: in run r6 the cells that it
+    # resized stood in the placement's densest bin, and the detailed route
+    # of their nets stalled at 15 markers (runs/closure_l.rst)
+    if {$::env(ECO_LAST_SIZING)} {
+        set repair [list repair_timing -setup -setup_margin $::env(ECO_MARGIN_NS) -skip_pin_swap \
+            -skip_gate_cloning -skip_buffering -skip_buffer_removal]
+        if {[catch $repair message]} {
+            puts "ECO: repair_timing stopped ($message); its changes so far stand"
+        }
+    } else {
+        puts "ECO: no sizing (ECO_LAST_SIZING is 0)"
     }
 
     # Delay cells on the reset inputs, beside the registers
