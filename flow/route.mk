@@ -176,7 +176,7 @@ export ECO_LAST_DETOUR_UM := 100
 export ECO_LAST_DETOUR_PATHS := 2000
 export ECO_LAST_DETOUR_ENDPOINT_PATHS := 50
 # Setup sizing in the last ECO (1) or none (0)
-export ECO_LAST_SIZING := 0
+export ECO_LAST_SIZING := 1
 $(STAMPS)/eco_last: $(BUILD_DIR)/8_5_eco_slew.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/extract.tcl \
 		flow/scripts/eco_last.tcl flow/scripts/eco_detour_probe.tcl flow/constraints/func.sdc FORCE
 	$(call stamp,ECO_MARGIN_NS ECO_LAST_DETOUR_UM ECO_LAST_DETOUR_PATHS ECO_LAST_DETOUR_ENDPOINT_PATHS ECO_LAST_SIZING MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_LAST_HOLD_CELL ECO_LAST_CLOCK_LEAF ECO_LAST_SKEW_SLACK_NS ECO_LAST_SKEW_CELL ECO_LAST_SKEW_MAX ECO_LAST_SKEW_Q_MARGIN_NS ECO_LAST_SKEW_HOLD_MARGIN_NS ECO_LAST_SKEW_MAX_ARRIVAL_NS ANTENNA_ROUNDS_ROUTED DIODE_CELL SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL NPC_PAD_LEFT)
@@ -187,7 +187,10 @@ $(BUILD_DIR)/8_6_eco_last.odb: export ECO_CHECK := setup
 $(BUILD_DIR)/8_6_eco_last.odb: export ECO_MODE := func
 $(BUILD_DIR)/8_6_eco_last.odb: export ECO_NAME := 8_6_eco_last
 $(BUILD_DIR)/8_6_eco_last.odb: $(STAMPS)/eco_last
-	$(call stage,eco_last,8_6_eco_last)
+	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	ECO_LAST_PHASE=detour $(OPENROAD) flow/scripts/eco_last.tcl 2>&1 | tee $(LOGS)/8_6_eco_last_detour.log
+	ECO_LAST_PHASE=size $(OPENROAD) flow/scripts/eco_last.tcl 2>&1 | tee $(LOGS)/8_6_eco_last_size.log
+	ECO_LAST_PHASE=skew $(OPENROAD) flow/scripts/eco_last.tcl 2>&1 | tee $(LOGS)/8_6_eco_last.log
 
 # Hold in shift mode at the fast corner on the final route: the timing ECO
 # of the stages above, then antennas on the rerouted nets

@@ -15,10 +15,25 @@
 #   fed by the same net as the leaf's driver.
 # Rerouted nets can break the antenna rule again, so the stage repairs
 # antennas before it writes its database.
+#
+# The stage runs in three sessions (ECO_LAST_PHASE, flow/route.mk), each on
+# the database that the one before wrote: detour (repeater chains off the
+# path), size (sizing and the named edits) and skew (clock buffers on the
+# misses left, and the stage's verdict). In one session, repair_antennas
+# crashed (in grt::RepairAntennas::setDiodeLoc) in the second round of
+# edits, routes and antenna repair.
 
 source flow/scripts/load.tcl
 source flow/scripts/net_names.tcl
-read_checkpoint $::env(ECO_INPUT)
+set phase $::env(ECO_LAST_PHASE)
+set phases [list detour $::env(ECO_INPUT) $::env(ECO_NAME)_detour \
+    size $::env(ECO_NAME)_detour $::env(ECO_NAME)_size \
+    skew $::env(ECO_NAME)_size $::env(ECO_NAME)]
+set index [lsearch -exact $phases $phase]
+if {$index < 0 || $index % 3} { error "unknown ECO_LAST_PHASE $phase" }
+set phase_input [lindex $phases [expr {$index + 1}]]
+set phase_output [lindex $phases [expr {$index + 2}]]
+read_checkpoint $phase_input
 set corner $::env(ECO_CORNER)
 set check $::env(ECO_CHECK)
 read_views $corner
@@ -167,12 +182,17 @@ proc finish_changes {} {
     check_placement
 }
 
-extract $::env(ECO_INPUT)
-report_paths $reports/$::env(ECO_NAME)_paths_before.txt
-set before [expr {[slack] * 1e9}]
-set misses_before [electrical_misses]
-puts "mode $::env(ECO_MODE)"
-puts [format "%s at %s before the ECO: %.3f ns, %d slew or capacitance misses" $check $corner $before $misses_before]
+extract $phase_input
+puts "mode $::env(ECO_MODE), phase $phase"
+if {$phase eq "detour"} {
+    report_paths $reports/$::env(ECO_NAME)_paths_before.txt
+    set before [expr {[slack] * 1e9}]
+    set misses_before [electrical_misses]
+    set file [open $reports/$::env(ECO_NAME)_before.txt w]
+    puts $file [list $before $misses_before]
+    close $file
+    puts [format "%s at %s before the ECO: %.3f ns, %d slew or capacitance misses" $check $corner $before $misses_before]
+}
 
 # Repeaters off the path, on the setup paths: a buffer on a path with less
 # than ECO_MARGIN_NS of setup slack that stands more than ECO_LAST_DETOUR_UM
@@ -262,6 +282,7 @@ proc detour_chains {} {
     return $chains
 }
 
+if {$phase eq "detour"} {
 set detour_report [open $reports/$::env(ECO_NAME)_detours.txt w]
 set chains [detour_chains]
 set moves {}
@@ -328,19 +349,21 @@ if {[llength $moves]} {
     }
     if {[llength $kept_chains]} {
         finish_changes
-        write_checkpoint $::env(ECO_NAME)
-        extract $::env(ECO_NAME)
     } else {
         filler_placement $::env(FILL_CELLS)
         global_connect
     }
 }
-puts $detour_report [format "%d chains found, %d moved; setup at %s after the moves: %.3f ns" \
-    [llength $chains] [llength $kept_chains] $corner [expr {[slack] * 1e9}]]
+puts $detour_report [format "%d chains found, %d moved" [llength $chains] [llength $kept_chains]]
 close $detour_report
 puts "ECO detour: [llength $chains] chains found, [llength $kept_chains] moved"
+write_checkpoint $phase_output
+}
 
-if {1} {
+if {$phase eq "size"} {
+    set file [open $reports/$::env(ECO_NAME)_detours.txt a]
+    puts $file [format "setup at %s after the moves, extracted: %.3f ns" $corner [expr {[slack] * 1e9}]]
+    close $file
     snapshot
     remove_fillers
     global_route -start_incremental
@@ -419,9 +442,10 @@ if {1} {
     }
 
     finish_changes
-    write_checkpoint $::env(ECO_NAME)
-    extract $::env(ECO_NAME)
+    write_checkpoint $phase_output
+}
 
+if {$phase eq "skew"} {
     # Useful skew on the setup misses that sizing leaves, on the extraction
     # of the sized route. A register whose data input still misses setup,
     # or meets it by less than ECO_LAST_SKEW_SLACK_NS, gets a clock buffer of
@@ -486,14 +510,13 @@ if {1} {
         }
         lappend skew_registers [list $inst_name $d_slack $q_slack $hold_slack $arrival]
     }
-    set skewed 0
-    if {[llength $skew_registers]} {
-        snapshot
-        remove_fillers
-        global_route -start_incremental
-    }
-    foreach register $skew_registers {
-        lassign $register inst_name d_slack q_slack hold_slack arrival
+    # Each buffer is tried and taken out again before the incremental
+    # global route starts, so that the clock nets of the registers that are
+    # left alone are not handed to it: in run r8, with the trial inside the
+    # incremental route, the stage took the wires of no net off, and its
+    # detailed route still began with 152 markers and took five passes to
+    # clear them.
+    proc skew_buffer {inst_name} {
         set clock_pin [get_pins $inst_name/CLK]
         set term [sta::sta_to_db_pin $clock_pin]
         lassign [[$term getInst] getLocation] x y
@@ -502,33 +525,52 @@ if {1} {
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         # The resizer adds a number to the names that it is given
         set skew_net [$term getNet]
-        set buffer [[$skew_net getFirstOutput] getInst]
         $skew_net setSigType CLOCK
-        # Undone where the clock now arrives later than the bound
+        return [[$skew_net getFirstOutput] getInst]
+    }
+    set kept_skew {}
+    foreach register $skew_registers {
+        lassign $register inst_name d_slack q_slack hold_slack arrival
+        set buffer [skew_buffer $inst_name]
+        set clock_pin [get_pins $inst_name/CLK]
+        set term [sta::sta_to_db_pin $clock_pin]
         set new_arrival [get_property $clock_pin arrival_max_rise]
+        set new_slack [get_property [get_pins $inst_name/D] slack_max]
+        set skew_net [$term getNet]
+        set feed [[$buffer findITerm A] getNet]
+        $term disconnect
+        $term connect $feed
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $skew_net
         if {$new_arrival > $::env(ECO_LAST_SKEW_MAX_ARRIVAL_NS)} {
-            set feed [[$buffer findITerm A] getNet]
-            $term disconnect
-            $term connect $feed
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $skew_net
             puts [format "ECO skew: %s left alone (its clock would arrive at %.3f ns)" $inst_name $new_arrival]
             continue
         }
-        incr skewed
-        puts [format "ECO skew: %s (%s) in front of %s/CLK: setup %.3f ns, then %.3f ns; output setup %.3f ns, hold in %.3f ns, clock at %.3f ns, then %.3f ns" \
-            [$buffer getName] $::env(ECO_LAST_SKEW_CELL) $inst_name $d_slack [get_property [get_pins $inst_name/D] slack_max] \
-            $q_slack $hold_slack $arrival $new_arrival]
+        lappend kept_skew [list $inst_name $d_slack $q_slack $hold_slack $arrival $new_arrival $new_slack]
     }
-    puts "ECO skew: $skewed registers given a clock buffer of their own"
-    if {[llength $skew_registers]} {
+    if {[llength $kept_skew]} {
+        snapshot
+        remove_fillers
+        global_route -start_incremental
+        foreach register $kept_skew {
+            lassign $register inst_name d_slack q_slack hold_slack arrival new_arrival new_slack
+            set buffer [skew_buffer $inst_name]
+            puts [format "ECO skew: %s (%s) in front of %s/CLK: setup %.3f ns, then %.3f ns; output setup %.3f ns, hold in %.3f ns, clock at %.3f ns, then %.3f ns" \
+                [$buffer getName] $::env(ECO_LAST_SKEW_CELL) $inst_name $d_slack $new_slack \
+                $q_slack $hold_slack $arrival $new_arrival]
+        }
         finish_changes
-        write_checkpoint $::env(ECO_NAME)
-        extract $::env(ECO_NAME)
     }
-} else {
-    write_checkpoint $::env(ECO_NAME)
+    puts "ECO skew: [llength $kept_skew] registers given a clock buffer of their own"
+    write_checkpoint $phase_output
+    extract $phase_output
 }
+
+# The stage's verdict, once its last phase has written its database
+if {$phase ne "skew"} { return }
+set file [open $reports/$::env(ECO_NAME)_before.txt]
+lassign [read $file] before misses_before
+close $file
 
 set after [expr {[slack] * 1e9}]
 set misses_after [electrical_misses]
