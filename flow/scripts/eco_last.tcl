@@ -567,7 +567,8 @@ if {$phase eq "skew"} {
 }
 
 # The stage's verdict, once its last phase has written its database
-if {$phase ne "skew"} { return }
+# (openroad's script does not take a return outside a procedure)
+if {$phase eq "skew"} {
 set file [open $reports/$::env(ECO_NAME)_before.txt]
 lassign [read $file] before misses_before
 close $file
@@ -596,3 +597,4 @@ puts $record [format "%s mode, %s at %s: %.3f ns before, %.3f ns after; slew or 
     $::env(ECO_MODE) $check $corner $before $after $misses_before $misses_after $kept]
 close $record
 puts [format "%s at %s after the ECO: %.3f ns, %d slew or capacitance misses" $check $corner $after $misses_after]
+}
