@@ -109,8 +109,8 @@ The specification holds the insertion delay from the ``clk`` pin to every
 register and macro clock pin within 3.5 ns, and the skew within 0.7 ns, at
 every sign-off corner, so that the sibling despreaders can be balanced
 against one another. At the 26% outline no revision is signed off yet.
-On the final databases of run x3 (``runs/closure_j.rst``, commit
-``74604c0``; revision A shares revision B's tree), the project's tree
+On the final databases of run r8 (``runs/closure_m.rst``, layout stages at
+``49a2e0e``; revision A shares revision B's tree), the project's tree
 report with each corner's hand-off parasitics reads:
 
 .. list-table::
@@ -121,29 +121,35 @@ report with each corner's hand-off parasitics reads:
      - Earliest sink (ns)
      - Skew (ns)
    * - ss_100C_1v60
-     - 3.425
-     - 2.937
-     - 0.488
+     - 3.861
+     - 3.178
+     - 0.683
    * - tt_025C_1v80
-     - 1.930
-     - 1.664
-     - 0.266
+     - 2.199
+     - 1.799
+     - 0.400
    * - ff_n40C_1v95
-     - 1.283
-     - 1.115
-     - 0.168
+     - 1.462
+     - 1.207
+     - 0.255
 
-The latest sinks are three registers of the re-despreader's discriminator
-(``product[20]`` to ``product[22]``), which the last ECO gave a clock
-buffer each for setup (useful skew); without them the latest sink stood at
-3.384 ns at ss in run x. Sign-off's clock figures on the same databases:
-clock slew 96.5 ps, a clock arrival figure of 2.982 ns for ``clk`` at
-ss_100C_1v60 and a skew figure of 0.575 ns. Every figure through an SRAM
-clock pin rests on the macros' typical-only view and is an estimate. The
-earlier trees read over the limits: 4.773 ns and 0.835 ns at ss_100C_1v60
-at the 26% outline before the tree was rebuilt (``runs/closure_h.rst``).
-The margin at the slow corner is 0.075 ns, and a later change to the tree
-or to an ECO stage must be read again before the top balances against it.
+The insertion delay at ss_100C_1v60 is over the specification's 3.5 ns, by
+0.361 ns, and the skew there is within 0.7 ns by 0.017 ns, so this tree does
+not yet balance against the sibling despreaders as the specification asks.
+The latest sinks are registers of the re-despreader's queue
+(``queue[1][7]`` at ss), whose clock path runs through the south trunk,
+three delay cells of the tree stage and the re-despreader's
+``east_2_south_2`` clock gate. The earliest at ss and tt is a register of the
+estimator's divider. Sign-off's clock figures on the same databases: clock
+slew 129.9 ps at tt_025C_1v80, a mean clock arrival of 3.227 ns for
+``clk`` at ss_100C_1v60, a skew figure of 0.754 ns, and port-register
+spreads within their limits. Every figure through an SRAM clock pin rests
+on the macros' typical-only view and is an estimate. Run x3's tree, on the
+placement of the RTL before the reset mend, read 3.425 ns and 0.488 ns at
+ss_100C_1v60 (``runs/closure_j.rst``), and the earlier trees 4.773 ns and
+0.835 ns at the 26% outline before the tree was rebuilt
+(``runs/closure_h.rst``). A later change to the tree or to an ECO stage
+must be read again before the top balances against it.
 The tree itself is described in :doc:`specification` (Clocks, resets and
 modes). The figures at each corner for a routed database come from
 ``scripts/clock_tree_report.tcl`` on its extracted parasitics.
@@ -169,10 +175,10 @@ which stand where the chip grid's met5 straps cross the block's west and
 east edges. Each SRAM macro is counted at 8 mW, since the macros have no
 power model.
 
-In run x3 (``runs/closure_j.rst``, both revisions) sign-off's power at the
-workload is 115.3 mW at tt_025C_1v80, 87.2 mW of it the macros' estimate,
-10.4 mW the clock network and 0.14 mW leakage. The static drop at that power
-is 0.42% of the supply (7.5 mV) on each rail, about a seventh of the 3% per
+In run r8 (``runs/closure_m.rst``, both revisions) sign-off's power at the
+workload is 115.5 mW at tt_025C_1v80, 87.2 mW of it the macros' estimate,
+10.5 mW the clock network and 0.14 mW leakage. The static drop at that power
+is 0.42% of the supply (7.6 mV) on each rail, about a seventh of the 3% per
 rail that the specification gives the block. Both figures rest on the
 macros' estimated power and are estimates.
 

@@ -594,6 +594,28 @@ otherwise; area is the standard-cell area without fill.
      - 153 (trial t1's)
      - 0 markers (slew ECO)
      -
+   * - :doc:`closure_m` (run r7: run r6's slew ECO database, the last ECO
+       with the detour step and sizing; stopped)
+     - 63da9e4
+     - revision B's last ECO: route of the sized round clean, then
+       ``repair_antennas`` crashed
+     - -0.178 (after the detour step); -0.016 on the sizing's estimate
+     -
+     -
+     - 153 (trial t1's)
+     - 0 markers
+     -
+   * - :doc:`closure_m` (run r8: the same database, the last ECO with the
+       detour step and without sizing, to sign-off)
+     - 49a2e0e, sign-off's feed points of 9760835
+     - sign-off of both revisions: SIGNOFF FAIL (slack); electrical and
+       goals open
+     - -0.176
+     - -1.061
+     - -0.0096 (func and shift, ff)
+     - 153 (trial t1's)
+     - 0 markers
+     - 444,972 (A), 444,887 (B)
 
 Records without layout: :doc:`model_accuracy` (the model against the
 specification) and :doc:`mutants` (bench, coverage and mutants).

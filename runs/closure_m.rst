@@ -1,0 +1,222 @@
+Runs r7 to r9: the last ECO on run r6's slew ECO database
+=========================================================
+
+Runs r7, r8 and r9 finish both revisions on the RTL of ``99419a2`` from
+run r6's database (:doc:`closure_l`). Each is ``make signoff
+SIGNOFF_FLAGS=--record`` in a clone of its commit with run r6's build
+folder copied in. That folder held revision B through the slew ECO
+(``8_5_eco_slew``) and revision A through its stitched netlist, and no
+stage before the last ECO has changed its inputs since, so each run
+started at revision B's last ECO. None of them is a run from an empty build
+folder. The route and ECO stages ran at twelve threads, as committed. The
+runs overlapped in time on the machine's 15 cores.
+
+Why the last ECO changed
+------------------------
+
+In run r6 the worst setup paths ran through repeater chains that the global
+route stage's ``repair_design`` had put on nets routed round the die's
+south margin. Two examples, each with the driver and every load in the strip
+under ``F0`` and ``B5`` (y about 500 to 530 um):
+
+- the path to ``redespreader.discriminator.product[15]_reg`` (-0.254 ns)
+  runs from ``place8972`` at (2,101, 506) um through ``wire14992`` at (2,213, 452)
+  and ``wire14991`` at (1,587, 27) to seven loads at x = 1,573 to 1,619 um. So
+  its wire goes down the gap between ``B1`` and ``B2`` to the foot of the
+  die and back up, and these two stages take 1.09 ns of the path;
+- the path to ``correlation[0].correlators.late_imag[15]_reg`` (-0.120 ns)
+  runs from ``place8108`` at (1,440, 511) through ``wire14969`` at (1,577, 38) and
+  ``wire14968`` at (2,276, 454) to loads at x = 1,846 to 2,213 um, and these
+  two stages take 1.32 ns.
+
+With 50 paths read for each endpoint, five such chains feed the discriminator's
+product registers and correlator 0's late registers: one for each operand,
+from x = 2,100 to 2,150 um to the crossroads at x = 1,545 to 1,625 um. The
+sizing that mended these paths in run r6 put 44 of its 60 resized cells into
+that crossroads, the densest bin of the placement, and its detailed route
+stalled at 15 markers (:doc:`closure_l`).
+
+The last ECO now has a detour step before the sizing
+(``flow/scripts/eco_last.tcl``). A buffer on a path with less than
+``ECO_MARGIN_NS`` of setup slack that stands more than
+``ECO_LAST_DETOUR_UM`` (100 um) outside the box of its driver and loads
+starts a chain, with the buffers after it on the path. Each chain's buffers
+move to even steps on the line from the driver to the centre of the loads.
+A chain moves only if a trial global route keeps every one of its nets
+within 100 um of its pins' box (``flow/scripts/eco_detour_probe.tcl``, in a
+session of its own). Otherwise the chain stays as it was. A trial route of
+the two chains above, made by hand on run r6's database, kept the first
+chain's three nets in the strip. The second chain's middle net, a straight
+195 um, went round the south margin again, from x = 1,587 to 2,297 um and
+down to y = 6 um: the strip has room for few more horizontal wires between
+x = 1,640 and 1,840 um.
+
+Run r7 (``63da9e4``): detour step, then sizing; stopped on a crash
+-------------------------------------------------------------------
+
+Run r7 read one path to each endpoint (200 in all). It found the two chains
+above, and the trial kept the first, so 3 nets were routed again (90
+markers after the first pass, none after the sixth). Setup at ss_100C_1v60 on
+the extraction was then -0.178 ns, against -0.254 before the step, with 21
+endpoints missing. The worst path now ran from ``discriminator.step[2]_reg``
+through another such chain (``wire15005``, ``wire15004``).
+
+The sizing resized 51 cells (-0.016 ns on its own estimate), and 147 nets
+were routed again. The detailed route had 2,368 markers after its first pass, 94
+after the 12th, 2 from the 21st to the 27th, and none at its end. The log
+that held the later passes was overwritten by run r9 in the same folder, so
+the pass at which it ended was not kept. The antenna check then found 3 nets
+over the ratio, and ``repair_antennas`` crashed (signal 11 in
+``grt::RepairAntennas::setDiodeLoc``). This was the second round of edits,
+routes and antenna repair in one session; in run r6 the sizing was the
+first, and its antenna repair ran. ``make signoff`` went on to revision A,
+whose grow stage calls for revision B's hold ECO database, and began the
+last ECO again. The run was stopped there.
+
+Run r8 (``49a2e0e``): detour step without sizing, to sign-off
+--------------------------------------------------------------
+
+Run r8 switched the sizing off (``ECO_LAST_SIZING`` = 0) and read 50 paths
+to each endpoint over the 2,000 worst. It found five chains. The trial
+route kept two of them (``wire14992`` and ``wire14991``; ``wire15009`` and
+``wire15008``) and sent each of the other three's middle nets round the
+south margin again, by 502 to 521 um
+(``build/b/reports/8_6_eco_last_detours.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round of the last ECO
+     - Nets routed again
+     - Markers after each pass
+   * - detour: two chains moved, diode ``ANTENNA_2120`` taken off
+     - 6
+     - 132, 35, 39, 33, 33, 0
+   * - named delay cells (both reset synchronizers, ``write_data[22]``)
+     - 6
+     - 92, 16, 6, 0
+   * - skew: none kept
+     - 0
+     - 152, 20, 13, 10, 10, 0
+
+Setup at ss_100C_1v60 went from -0.254 to -0.176 ns, and slew or
+capacitance misses by the flow's count went from 62 to 55. None of the
+antenna checks after the rounds found a net over the ratio. The skew step
+refused all 15 registers that it considered, since through a clock buffer
+their clocks would have arrived at 3.537 to 3.590 ns, past its 3.47 ns
+bound. In that round the trial buffers were put in and taken out within
+the incremental global route, no net lost its wires, and still the
+detailed route began with 152 markers. Its cause was not traced.
+
+The shift-mode hold ECO at ff_n40C_1v95 found two endpoints within its
+margin and made no edit (RSZ-0064), and hold there stayed at -0.010 ns.
+Revision A's grow stage then routed the north strip's nets again (55
+markers after the first pass, none after the sixth).
+
+The first sign-off run stopped before sign-off, in the check of its feed
+points: the outline had moved with the mended RTL's cell area, so the feed
+points of ``signoff/power_a.toml`` and ``power_b.toml`` no longer lay on
+the straps. They were written again from each revision's power grid
+(``scripts/power_sources.tcl``, ``9760835``), and ``make signoff`` ran
+again in the same folder, with every layout stage kept. Sign-off, with
+``--record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - verdict
+     - SIGNOFF FAIL, 25 passed
+     - SIGNOFF FAIL, 26 passed
+   * - failed
+     - slack
+     - slack
+   * - open (pending list)
+     - electrical, goals
+     - electrical, goals
+   * - setup, ss_100C_1v60, func
+     - -0.176 ns, 10 of 10,402 endpoints, 1.061 ns in all
+       (``discriminator.step[2]`` to ``product[15]``)
+     - the same
+   * - hold, ff_n40C_1v95, func and shift
+     - -0.0096 ns, one endpoint (``queue[2][15]`` to ``queue[3][15]/SCD``)
+     - the same
+   * - slew at ss_100C_1v60, both modes
+     - 55 pins over 0.75 ns (worst ``wire15080/A``, 1.023 ns)
+     - the same
+   * - capacitance at ss_100C_1v60, both modes
+     - one pin: ``sample_buffer.buffer_5.macro/dout0[4]``, 27.97 fF against
+       27.56 fF
+     - the same
+   * - die area
+     - 3,739,738 um2 (2,305.52 x 1,622.08 um)
+     - 3,552,760 um2 (2,305.52 x 1,540.98 um)
+   * - passed
+     - design, size, bench, structure, grid, crossings, placement, antenna,
+       parasitics, corners, macros, coverage, constrained, exceptions,
+       clocks, sdc, mutants, gatesim, routing (DRC 0), equiv, power, ir,
+       lvs, rtl
+     - the same, and frozen (5 of 5 against revision A)
+   * - figures
+     - 444,972 um2 of cells, 2.790 m of wire, 115.5 mW, IR drop 0.42%;
+       clock slew 129.9 ps, skew figure 0.754 ns
+     - 444,887 um2, 2.787 m, 115.5 mW, 0.42%; 129.9 ps, 0.754 ns
+
+The lock check was not applicable in the clone, which has no locked limits
+beside it. The project's own checks passed on both revisions except the clock
+tree report: the checker netlist script on the synthesized and final
+netlists, the four-state reset check, the scan shift simulation (8 chains,
+4,985 flip-flops, no mismatch), the hand-off SDC comparison (400 of 400 port
+checks equal in each mode at each corner), the floorplan check and the
+abstract comparison (PASS, 0 failures). The tree report failed at
+ss_100C_1v60:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion, latest sink (ns)
+     - Earliest sink (ns)
+     - Skew (ns)
+   * - ss_100C_1v60
+     - 3.861 (``redespreader.queue[1][7]``), over the 3.5 ns limit
+     - 3.178
+     - 0.683
+   * - tt_025C_1v80
+     - 2.199
+     - 1.799
+     - 0.400
+   * - ff_n40C_1v95
+     - 1.462
+     - 1.207
+     - 0.255
+
+The clock path to ``queue[1][7]`` runs through the south trunk, three
+``clkbuf_2`` delay cells of the tree stage (``clock_delay_166``, ``165``
+and ``229``), the re-despreader's ``east_2_south_2`` clock gate and two
+``clkbuf_16`` levels. On the setup check's capture path (early delays) at
+ss_100C_1v60 the trunk takes 2.03 ns to ``clock_trunk_south_3`` and the
+three delay cells 0.51 ns. The tree stage built the tree on trial t1's
+placement (:doc:`closure_k`), and the last ECO of run r8 put no clock buffer
+into it. Run x3's tree, on the placement of the RTL before the mend, read
+3.425 ns.
+
+Stage times of run r8, with run r7 or r9 on the machine beside it: the last
+ECO 23 min, the shift-mode hold ECO 5 min, revision B's final database,
+GDS and hand-off views 6 min, revision A's grow stage 4 min and its final
+database, GDS and views 6 min. Sign-off took 20 min on the two revisions
+side by side, and the project's own checks 10 min after it.
+
+Run r9 (``d565436``): the last ECO in three sessions, with sizing
+------------------------------------------------------------------
+
+The last ECO now runs in three sessions, detour, size and skew, each on the
+database that the one before wrote (``flow/route.mk``). Its skew step tries
+each clock buffer, and takes it out again, before the incremental global route
+starts. Only buffers within the bound are put in within the route. Sizing is
+on. A first start at ``c05cb6d`` stopped after the detour session, on a
+``return`` outside a procedure, which openroad does not take
+(``d565436`` mends it). The detour session repeated run r8's: five chains,
+two moved, the same markers.
