@@ -13,15 +13,14 @@
 # - clock pin slew at tt_025C_1v80 on the twelve registers of one clk_lite
 #   leaf (169 ps against 150): the leaf's far half gets a driver of its own,
 #   fed by the same net as the leaf's driver.
-# Rerouted nets can break the antenna rule again, so the stage repairs
-# antennas before it writes its database.
+# Rerouted nets can break the antenna rule again; the stage counts them and
+# the shift-mode hold ECO repairs them.
 #
 # The stage runs in three sessions (ECO_LAST_PHASE, flow/route.mk), each on
 # the database that the one before wrote: detour (repeater chains off the
 # path), size (sizing and the named edits) and skew (clock buffers on the
-# misses left, and the stage's verdict). In one session, repair_antennas
-# crashed (in grt::RepairAntennas::setDiodeLoc) in the second round of
-# edits, routes and antenna repair.
+# misses left, and the stage's verdict), so that each round of edits and
+# routes starts from a database read from disk.
 
 source flow/scripts/load.tcl
 source flow/scripts/net_names.tcl
@@ -106,7 +105,7 @@ proc snapshot {} {
     }
 }
 
-# The edits' cells legalized, their nets routed, antennas repaired on them,
+# The edits' cells legalized, their nets routed, antennas counted on them,
 # and the block filled again
 proc finish_changes {} {
     global block places connections reports
@@ -155,28 +154,16 @@ proc finish_changes {} {
     global_route -end_incremental -allow_congestion
     detailed_route -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
         -output_drc $reports/$::env(ECO_NAME)_drc.rpt -verbose 1
-    # Antennas on the rerouted nets; the checker's nets are kept, and the
-    # repair stops on a kept net, so their mark is lifted while it runs
-    set kept_nets {}
-    foreach net [$block getNets] {
-        if {[$net isDoNotTouch]} {
-            $net setDoNotTouch 0
-            lappend kept_nets $net
-        }
-    }
+    # Antennas on the rerouted nets are counted here and repaired by the
+    # shift-mode hold ECO's last session (flow/scripts/eco_hold_fast.tcl):
+    # repair_antennas crashed here after the sizing's route in runs r7 and r9
+    # (signal 11 in grt::RepairAntennas::setDiodeLoc), the second time in a
+    # session of its own
     set antennas [check_antennas]
-    for {set round 1} {$round <= $::env(ANTENNA_ROUNDS_ROUTED) && $antennas > 0} {incr round} {
-        repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
-        global_connect
-        detailed_route -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
-            -output_drc $reports/$::env(ECO_NAME)_drc.rpt -verbose 1
-        set antennas [check_antennas]
-    }
-    foreach net $kept_nets {
-        $net setDoNotTouch 1
-    }
-    puts "ECO: $antennas nets over the antenna ratio after the route"
-    if {$antennas > 0} { error "$antennas nets over the antenna ratio after the last ECO" }
+    puts "ECO: $antennas nets over the antenna ratio after the route, left to the hold ECO's last session"
+    set file [open $reports/$::env(ECO_NAME)_$::env(ECO_LAST_PHASE)_antennas.txt w]
+    puts $file "$antennas nets over the antenna ratio after the route"
+    close $file
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement
