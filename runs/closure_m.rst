@@ -200,7 +200,11 @@ and ``229``), the re-despreader's ``east_2_south_2`` clock gate and two
 ss_100C_1v60 the trunk takes 2.03 ns to ``clock_trunk_south_3`` and the
 three delay cells 0.51 ns. The tree stage built the tree on trial t1's
 placement (:doc:`closure_k`), and the last ECO of run r8 put no clock buffer
-into it. Run x3's tree, on the placement of the RTL before the mend, read
+into it. Read by hand on revision B's final database with the hand-off
+parasitics at ss_100C_1v60, 731 of the 5,024 clock pins have a late arrival
+after 3.5 ns (203 after 3.8 ns), and the tree holds 237 delay cells
+(``clock_delay_*``). So the miss is spread over many branches of the tree,
+not one. Run x3's tree, on the placement of the RTL before the mend, read
 3.425 ns.
 
 Stage times of run r8, with run r7 or r9 on the machine beside it: the last
@@ -220,3 +224,20 @@ on. A first start at ``c05cb6d`` stopped after the detour session, on a
 ``return`` outside a procedure, which openroad does not take
 (``d565436`` mends it). The detour session repeated run r8's: five chains,
 two moved, the same markers.
+
+On a second start at ``d565436`` the sizing session read setup at -0.176 ns
+with 18 endpoints missing, and resized 28 cells (-0.004 ns on its own
+estimate) and put in the three named delay cells. Its detailed route of 80
+nets had 700 markers after the first pass, 85 after the eighth, and none
+after the 12th. The antenna check then found 2 nets over the ratio, and
+``repair_antennas`` crashed as in run r7 (signal 11 in
+``grt::RepairAntennas::setDiodeLoc``), now as the first round of edits in
+its session. So the second round was not the cause. The last ECO now
+only counts antennas after each route (``6cd7585``), and the shift-mode
+hold ECO repairs them in a last session of its own, which reads its
+database from disk as the antenna stage does. That session also puts a
+delay cell (``dlygate4sd1_1``) in front of each scan input whose hold slack
+at ff_n40C_1v95 is still below zero. A first version of it, with the scan
+inputs only, was tried by hand on run r8's hold ECO database at three
+threads: ``queue[3][15]/SCD`` went from -0.0096 to +0.0468 ns, with two
+nets routed again and no net over the antenna ratio.

@@ -22,11 +22,70 @@
 # carries only the chain's shift data, whose setup has the shift clock's
 # period. The cells are legalized with every other cell locked, their nets
 # routed, and the block filled again; the phase fails if hold at the corner
-# ends lower than it found it. The session then repairs antennas on the
-# whole block, the last ECO's too: the last ECO leaves them to this stage,
-# since repair_antennas crashed in it after its sizing's route twice (runs r7
-# and r9, grt::RepairAntennas::setDiodeLoc), while the same repair in a
-# session of its own, as in the antenna stage, has run.
+# ends lower than it found it. The session then mends antennas on the
+# whole block, the last ECO's too, with a diode beside each gate over the
+# ratio (add_diodes below): the last ECO leaves them to this stage, since
+# repair_antennas crashed in it after its sizing's route in runs r7 and r9.
+# A diode (DIODE_CELL) beside the gate of each pin that the antenna report
+# marks as over the ratio, on the pin's net, legalized with every other
+# cell locked; the net loses its wires and is routed again by the incremental
+# global route and the detailed route after it. This stands in for
+# repair_antennas here: on run r10's last ECO database (two nets over the
+# ratio on met3, side area 795 to 856 against 400) repair_antennas crashed
+# in this session (signal 11 in grt::RepairAntennas::setDiodeLoc), as it had
+# in the last ECO in runs r7 and r9.
+proc add_diodes {report round record} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+    if {$master eq "NULL"} { error "no master $::env(DIODE_CELL)" }
+    set file [open $report]
+    set net ""
+    set pin ""
+    set gates {}
+    while {[gets $file line] >= 0} {
+        if {[regexp {^Net: (\S+)} $line -> net]} continue
+        if {[regexp {^\s+Pin: +(\S+)} $line -> pin]} continue
+        if {[string match *VIOLATED* $line] && $pin ne ""} { dict set gates $pin $net }
+    }
+    close $file
+    if {![dict size $gates]} { error "$report: no pin over the antenna ratio could be read" }
+    global_route -start_incremental
+    set index 0
+    set diodes {}
+    dict for {pin name} $gates {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set net [$block findNet $name]
+        if {$inst eq "NULL" || $net eq "NULL"} { error "$report: no instance or net for $pin on $name" }
+        set diode [odb::dbInst_create $block $master eco_antenna_${round}_[incr index]]
+        lassign [$inst getLocation] x y
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $net
+        lappend diodes $diode
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        puts "ECO antenna: [$diode getName] ($::env(DIODE_CELL)) on $name beside $pin"
+        puts $record "round $round: [$diode getName] on $name beside $pin"
+    }
+    global_connect
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    # The nets of the diodes that the placer moved keep no stale wire
+    foreach diode $diodes {
+        set wire [[[$diode findITerm DIODE] getNet] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental -allow_congestion
+}
+
 proc scan_hold_phase {} {
     global build
     source flow/scripts/load.tcl
@@ -83,13 +142,7 @@ proc scan_hold_phase {} {
         return
     }
     remove_fillers
-    # The repair's own global route allows congestion after an incremental
-    # route, as in the timing ECO's session, or the detailed route refuses
-    # its guides (DRT-0352); in a session without one it runs as in the
-    # antenna stage
-    set repair [list repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30]
     if {[llength $pins]} {
-        lappend repair -allow_congestion
         set places {}
         foreach inst [$block getInsts] {
             dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
@@ -153,8 +206,9 @@ proc scan_hold_phase {} {
         set antennas [check_antennas]
     }
     for {set round 1} {$round <= $::env(ANTENNA_ROUNDS_ROUTED) && $antennas > 0} {incr round} {
-        {*}$repair
-        global_connect
+        set report $reports/$::env(ECO_NAME)_antennas_$round.txt
+        check_antennas -report_file $report
+        add_diodes $report $round $record
         detailed_route -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
             -output_drc $reports/$::env(ECO_NAME)_scan_drc.rpt -verbose 1
         set antennas [check_antennas]
