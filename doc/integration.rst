@@ -109,8 +109,8 @@ The specification holds the insertion delay from the ``clk`` pin to every
 register and macro clock pin within 3.5 ns, and the skew within 0.7 ns, at
 every sign-off corner, so that the sibling despreaders can be balanced
 against one another. At the 26% outline no revision is signed off yet.
-On the final databases of run r8 (``runs/closure_m.rst``, layout stages at
-``49a2e0e``; revision A shares revision B's tree), the project's tree
+On the final databases of run r10 (``runs/closure_m.rst``, layout stages at
+``b0971da``; revision A shares revision B's tree), the project's tree
 report with each corner's hand-off parasitics reads:
 
 .. list-table::
@@ -121,20 +121,20 @@ report with each corner's hand-off parasitics reads:
      - Earliest sink (ns)
      - Skew (ns)
    * - ss_100C_1v60
-     - 3.861
+     - 3.855
      - 3.178
-     - 0.683
+     - 0.677
    * - tt_025C_1v80
-     - 2.199
+     - 2.195
      - 1.799
-     - 0.400
+     - 0.396
    * - ff_n40C_1v95
-     - 1.462
+     - 1.459
      - 1.207
-     - 0.255
+     - 0.252
 
 The insertion delay at ss_100C_1v60 is over the specification's 3.5 ns, by
-0.361 ns, and the skew there is within 0.7 ns by 0.017 ns, so this tree does
+0.355 ns, and the skew there is within 0.7 ns by 0.023 ns, so this tree does
 not yet balance against the sibling despreaders as the specification asks.
 The latest sinks are registers of the re-despreader's queue
 (``queue[1][7]`` at ss), whose clock path runs through the south trunk,
@@ -142,7 +142,7 @@ three delay cells of the tree stage and the re-despreader's
 ``east_2_south_2`` clock gate. The earliest at ss and tt is a register of the
 estimator's divider. Sign-off's clock figures on the same databases: clock
 slew 129.9 ps at tt_025C_1v80, a mean clock arrival of 3.227 ns for
-``clk`` at ss_100C_1v60, a skew figure of 0.754 ns, and port-register
+``clk`` at ss_100C_1v60, a skew figure of 0.749 ns, and port-register
 spreads within their limits. Every figure through an SRAM clock pin rests
 on the macros' typical-only view and is an estimate. Run x3's tree, on the
 placement of the RTL before the reset mend, read 3.425 ns and 0.488 ns at
@@ -175,7 +175,7 @@ which stand where the chip grid's met5 straps cross the block's west and
 east edges. Each SRAM macro is counted at 8 mW, since the macros have no
 power model.
 
-In run r8 (``runs/closure_m.rst``, both revisions) sign-off's power at the
+In run r10 (``runs/closure_m.rst``, both revisions) sign-off's power at the
 workload is 115.5 mW at tt_025C_1v80, 87.2 mW of it the macros' estimate,
 10.5 mW the clock network and 0.14 mW leakage. The static drop at that power
 is 0.42% of the supply (7.6 mV) on each rail, about a seventh of the 3% per

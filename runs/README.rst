@@ -616,6 +616,37 @@ otherwise; area is the standard-cell area without fill.
      - 153 (trial t1's)
      - 0 markers
      - 444,972 (A), 444,887 (B)
+   * - :doc:`closure_m` (run r9: the last ECO in three sessions, with
+       sizing; stopped)
+     - c05cb6d, then d565436
+     - revision B's last ECO: sized round routed clean after 12 passes, then
+       ``repair_antennas`` crashed
+     - -0.176 (after the detour step); -0.004 on the sizing's estimate
+     -
+     -
+     - 153 (trial t1's)
+     - 0 markers
+     -
+   * - :doc:`closure_m` (run r11: run r8 with the hold ECO's last session)
+     - 49a2e0e with the hold ECO of 6cd7585
+     - sign-off of both revisions: SIGNOFF FAIL (setup); electrical and
+       goals open
+     - -0.176
+     - -1.061
+     - +0.047 (ff)
+     - 153 (trial t1's)
+     - 0 markers
+     - 444,981 (A), 444,895 (B)
+   * - :doc:`closure_m` (run r10: run r9's folder, the last ECO with sizing,
+       antennas and scan inputs in the hold ECO)
+     - 6cd7585, then b0971da
+     - sign-off of both revisions: SIGNOFF OPEN (slack, electrical, goals)
+     - -0.026
+     - -0.026
+     - +0.051 (ff)
+     - 153 (trial t1's)
+     - 0 markers
+     - 445,083 (A), 444,998 (B)
 
 Records without layout: :doc:`model_accuracy` (the model against the
 specification) and :doc:`mutants` (bench, coverage and mutants).

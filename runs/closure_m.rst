@@ -1,10 +1,11 @@
-Runs r7 to r9: the last ECO on run r6's slew ECO database
-=========================================================
+Runs r7 to r11: the last ECO on run r6's slew ECO database
+==========================================================
 
-Runs r7, r8 and r9 finish both revisions on the RTL of ``99419a2`` from
-run r6's database (:doc:`closure_l`). Each is ``make signoff
-SIGNOFF_FLAGS=--record`` in a clone of its commit with run r6's build
-folder copied in. That folder held revision B through the slew ECO
+Runs r7 to r11 finish both revisions on the RTL of ``99419a2`` from run
+r6's database (:doc:`closure_l`). Runs r7, r8 and r9 are each ``make
+signoff SIGNOFF_FLAGS=--record`` in a clone of its commit with run r6's
+build folder copied in; run r10 carried on in run r9's clone and folder at
+later commits, and run r11 in run r8's. That folder held revision B through the slew ECO
 (``8_5_eco_slew``) and revision A through its stitched netlist, and no
 stage before the last ECO has changed its inputs since, so each run
 started at revision B's last ECO. None of them is a run from an empty build
@@ -48,8 +49,8 @@ session of its own). Otherwise the chain stays as it was. A trial route of
 the two chains above, made by hand on run r6's database, kept the first
 chain's three nets in the strip. The second chain's middle net, a straight
 195 um, went round the south margin again, from x = 1,587 to 2,297 um and
-down to y = 6 um: the strip has room for few more horizontal wires between
-x = 1,640 and 1,840 um.
+down to y = 6 um: the global route found no room for it in the strip
+between x = 1,640 and 1,840 um.
 
 Run r7 (``63da9e4``): detour step, then sizing; stopped on a crash
 -------------------------------------------------------------------
@@ -67,9 +68,10 @@ after the 12th, 2 from the 21st to the 27th, and none at its end. The log
 that held the later passes was overwritten by run r9 in the same folder, so
 the pass at which it ended was not kept. The antenna check then found 3 nets
 over the ratio, and ``repair_antennas`` crashed (signal 11 in
-``grt::RepairAntennas::setDiodeLoc``). This was the second round of edits,
-routes and antenna repair in one session; in run r6 the sizing was the
-first, and its antenna repair ran. ``make signoff`` went on to revision A,
+``grt::RepairAntennas::setDiodeLoc``). This was the second round of edits
+and routes in one session (in run r6 the sizing's route never ended, so its
+antenna repair never ran), and the stage was split into sessions for that
+reason; run r9 showed that it was not the cause. ``make signoff`` went on to revision A,
 whose grow stage calls for revision B's hold ECO database, and began the
 last ECO again. The run was stopped there.
 
@@ -80,8 +82,8 @@ Run r8 switched the sizing off (``ECO_LAST_SIZING`` = 0) and read 50 paths
 to each endpoint over the 2,000 worst. It found five chains. The trial
 route kept two of them (``wire14992`` and ``wire14991``; ``wire15009`` and
 ``wire15008``) and sent each of the other three's middle nets round the
-south margin again, by 502 to 521 um
-(``build/b/reports/8_6_eco_last_detours.txt``):
+south margin again, by 502 to 521 um (run r10's report of the step, the
+same moves, is ``runs/closure_m_detours.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -241,3 +243,146 @@ at ff_n40C_1v95 is still below zero. A first version of it, with the scan
 inputs only, was tried by hand on run r8's hold ECO database at three
 threads: ``queue[3][15]/SCD`` went from -0.0096 to +0.0468 ns, with two
 nets routed again and no net over the antenna ratio.
+
+Run r11: run r8 with the hold ECO's last session
+-------------------------------------------------
+
+Run r11 is run r8's clone and build folder (``49a2e0e``, with the feed
+points of ``9760835``) with ``flow/scripts/eco_hold_fast.tcl`` of
+``6cd7585`` put in, started at 14:33. Only the hold ECO's stamp changed, so
+the run began at that stage, on run r8's last ECO database. The timing ECO
+made no edit, as in run r8. The last session found no net over the antenna
+ratio and put a ``dlygate4sd1_1`` in front of ``queue[3][15]/SCD``, and
+hold at ff_n40C_1v95 in shift mode went from -0.0096 to +0.0468 ns. The
+stages after it ran as in run r8. Sign-off read ``SIGNOFF FAIL`` on each
+revision (A 25 passed, B 26), failed on one item, setup at ss_100C_1v60 in
+func mode (-0.176 ns, 10 endpoints, as in run r8), with electrical (the same
+55 pins and one SRAM output) and the die-area goal open. Hold passed at
+every corner in both modes (worst +0.047 ns, ff_n40C_1v95). The run's clone
+held the pending list of ``49a2e0e``, without the slack row. The project's
+own checks gave run r8's results, the tree report's miss at ss_100C_1v60
+among them.
+
+Run r10: the last ECO with sizing, antennas left to the hold ECO
+-----------------------------------------------------------------
+
+Run r10 is run r9's clone and build folder at ``6cd7585``, started at
+14:33, and the last ECO ran again from its detour session. The detour and
+sizing sessions repeated run r9's (the same five chains and two moves, 28
+cells resized, 80 nets, the detailed route clean after the 12th pass), and
+the sizing session counted 2 nets over the antenna ratio and left them. The
+skew session considered one register (``discriminator.product[15]``) and
+refused it, since through a clock buffer its clock would have arrived at
+3.548 ns. Setup at ss_100C_1v60 on the extraction after the stage was
+-0.037 ns, against -0.254 ns before it, with 55 slew or capacitance
+misses by the flow's count. The stage took 31 min.
+
+The hold ECO's timing ECO made no edit (hold -0.006 ns at ff_n40C_1v95). Its
+last session put a delay cell in front of ``queue[3][15]/SCD`` (markers 3,
+2, 2, 0), then called ``repair_antennas`` on the two nets, which crashed
+(signal 11 in ``grt::RepairAntennas::setDiodeLoc``) in a session that had
+read its database from disk, as the antenna stage does. The repair in that
+session is now a diode (``diode_2``) beside each gate over the ratio,
+legalized with every other cell locked and routed again (``b0971da``). On
+the second start of the stage, three diodes went beside the three pins over
+the ratio, on ``net10517`` and ``redespreader._682_`` (met3 side area 795
+to 856 against 400). The placer moved them by at most 3.2 um. The detailed
+route had 189 markers after the first pass and none after the tenth, and
+no net was then over the ratio. Hold at ff_n40C_1v95 in shift mode went
+from -0.0060 to +0.0505 ns. The stage took 18 min.
+
+Revision B's final database, GDS and views, then revision A's grow stage
+(north strip routed again, as in run r8) and its final database and views
+followed, and sign-off ran on the two revisions side by side, with
+``--record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - verdict
+     - SIGNOFF OPEN, 25 passed
+     - SIGNOFF OPEN, 26 passed
+   * - open (pending list)
+     - slack, electrical, goals
+     - slack, electrical, goals
+   * - setup, ss_100C_1v60, func
+     - -0.026 ns, one endpoint (``discriminator.step[2]`` to
+       ``product[15]``)
+     - the same
+   * - hold, worst over the corners and modes
+     - +0.051 ns (ff_n40C_1v95)
+     - the same
+   * - slew at ss_100C_1v60, both modes
+     - 55 pins over 0.75 ns (worst ``wire15080/A``, 1.023 ns)
+     - the same
+   * - capacitance at ss_100C_1v60, both modes
+     - one pin: ``sample_buffer.buffer_5.macro/dout0[4]``, 28.0 fF against
+       27.56 fF
+     - the same
+   * - die area
+     - 3,739,738 um2 (2,305.52 x 1,622.08 um)
+     - 3,552,760 um2 (2,305.52 x 1,540.98 um)
+   * - passed
+     - design, size, bench, structure, grid, crossings, placement, antenna,
+       parasitics, corners, macros, coverage, constrained, exceptions,
+       clocks, sdc, mutants, gatesim, routing (DRC 0), equiv, power, ir,
+       lvs, rtl
+     - the same, and frozen (5 of 5 against revision A)
+   * - figures
+     - 445,083 um2 of cells, 2.790 m of wire, 115.5 mW, IR drop 0.42%;
+       clock slew 129.9 ps, skew figure 0.749 ns
+     - 444,998 um2, 2.787 m, 115.5 mW, 0.42%; 129.9 ps, 0.749 ns
+
+The pending rows that sign-off read were those of run r8's record, with
+run r8's figures; their text was brought to run r10's figures after the
+run, and the keys, and so the verdict, are the same. The tree report at
+each corner, with the hand-off parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion, latest sink (ns)
+     - Earliest sink (ns)
+     - Skew (ns)
+   * - ss_100C_1v60
+     - 3.855 (``redespreader.queue[1][7]``), over the 3.5 ns limit
+     - 3.178
+     - 0.677
+   * - tt_025C_1v80
+     - 2.195
+     - 1.799
+     - 0.396
+   * - ff_n40C_1v95
+     - 1.459
+     - 1.207
+     - 0.252
+
+The project's own checks passed on both revisions except the tree report,
+which failed at ss_100C_1v60 as in run r8: the checker netlist script on
+the synthesized and final netlists, the four-state reset check, the scan
+shift simulation (8 chains, 4,985 flip-flops, no mismatch), the hand-off
+SDC comparison (400 of 400 port checks equal in each mode at each corner),
+the floorplan check and the abstract comparison (PASS, 0 failures).
+
+Stage times of run r10 at the committed thread counts, with run r11 beside
+it for most of the time: the last ECO 31 min, the hold ECO 18 min on its
+second start, revision B's final database, GDS and views 4 min, revision
+A's grow stage, final database and views 6 min, sign-off 13 min on the two
+revisions side by side, and the project's own checks 8 min after it.
+
+What was not run
+----------------
+
+No run here started from an empty build folder: each began at the last ECO
+on run r6's slew ECO database, which in turn carries trial t1's route
+(:doc:`closure_k`, :doc:`closure_l`). The routed netlists were simulated
+only by sign-off's gate-level bench. The useful-skew bound of the last ECO
+(3.47 ns) was not changed, although the tree's latest sink already arrives
+at 3.855 ns; a buffer on ``product[15]`` would have stayed below that.
+The clock tree was not rebuilt, so its insertion miss stands. The 152
+markers that a detailed route with no net to route began with in run r8's
+skew round were not traced.
