@@ -159,7 +159,9 @@ export ECO_LAST_CLOCK_LEAF :=
 # (flow/scripts/eco_last.tcl). The clock's bound leaves 0.03 ns of the
 # specification's 3.5 ns insertion delay for the new net's wire, which the
 # step's figure does not yet hold; at 3.4 ns it refused the three registers
-# of run x's misses (3.406 to 3.445 ns through the buffer).
+# of run x's misses (3.406 to 3.445 ns through the buffer). Where the tree's
+# latest register clock already arrives later than the bound, that arrival
+# is the bound instead, so that a buffer raises neither insertion nor skew.
 export ECO_LAST_SKEW_SLACK_NS := 0.02
 export ECO_LAST_SKEW_CELL := sky130_fd_sc_hd__clkbuf_1
 export ECO_LAST_SKEW_MAX := 20

@@ -444,9 +444,14 @@ if {$phase eq "skew"} {
     # are about 0.4 times these, so the buffer's delay there is far below
     # that margin), it is on no port's path (sign-off holds the clock
     # arrival of those registers near the mean), and its clock arrives by
-    # ECO_LAST_SKEW_MAX_ARRIVAL_NS through the buffer, so that the tree stays
-    # within the specification's insertion delay; a buffer past that bound
-    # is taken out again. The shift-mode hold ECO at the fast corner
+    # the bound through the buffer; a buffer past it is taken out again. The
+    # bound is ECO_LAST_SKEW_MAX_ARRIVAL_NS, so that the tree stays within
+    # the specification's insertion delay, or the latest arrival at any
+    # register's clock pin where the tree already reaches later: a buffer
+    # then raises neither the insertion delay nor the skew. In run r10 the
+    # last miss (-0.026 ns in sign-off) was product[15], whose clock would
+    # have arrived at 3.548 ns through a buffer, while the tree's latest sink
+    # arrived at 3.855 ns (runs/closure_m.rst). The shift-mode hold ECO at the fast corner
     # (flow/scripts/eco_hold_fast.tcl) follows and mends the scan input's
     # hold that the delay costs. In run r2 the last miss (-0.025 ns) was a
     # register whose clock arrived 0.22 ns before its launching register's,
@@ -515,6 +520,16 @@ if {$phase eq "skew"} {
         $skew_net setSigType CLOCK
         return [[$skew_net getFirstOutput] getInst]
     }
+    set bound $::env(ECO_LAST_SKEW_MAX_ARRIVAL_NS)
+    set latest 0
+    foreach pin [get_pins -hierarchical */CLK] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival > $latest} { set latest $arrival }
+    }
+    if {$latest > $bound} {
+        puts [format "ECO skew: the tree's latest register clock arrives at %.3f ns, past %.3f ns, and bounds the buffers" $latest $bound]
+        set bound $latest
+    }
     set kept_skew {}
     foreach register $skew_registers {
         lassign $register inst_name d_slack q_slack hold_slack arrival
@@ -529,7 +544,7 @@ if {$phase eq "skew"} {
         $term connect $feed
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $skew_net
-        if {$new_arrival > $::env(ECO_LAST_SKEW_MAX_ARRIVAL_NS)} {
+        if {$new_arrival > $bound} {
             puts [format "ECO skew: %s left alone (its clock would arrive at %.3f ns)" $inst_name $new_arrival]
             continue
         }
