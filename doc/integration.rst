@@ -109,8 +109,8 @@ The specification holds the insertion delay from the ``clk`` pin to every
 register and macro clock pin within 3.5 ns, and the skew within 0.7 ns, at
 every sign-off corner, so that the sibling despreaders can be balanced
 against one another. At the 26% outline no revision is signed off yet.
-On the final databases of run r10 (``runs/closure_m.rst``, layout stages at
-``b0971da``; revision A shares revision B's tree), the project's tree
+On the final databases of run r12 (``runs/closure_m.rst``, layout stages at
+``75bc5de``; revision A shares revision B's tree), the project's tree
 report with each corner's hand-off parasitics reads:
 
 .. list-table::
@@ -175,7 +175,7 @@ which stand where the chip grid's met5 straps cross the block's west and
 east edges. Each SRAM macro is counted at 8 mW, since the macros have no
 power model.
 
-In run r10 (``runs/closure_m.rst``, both revisions) sign-off's power at the
+In run r12 (``runs/closure_m.rst``, both revisions) sign-off's power at the
 workload is 115.5 mW at tt_025C_1v80, 87.2 mW of it the macros' estimate,
 10.5 mW the clock network and 0.14 mW leakage. The static drop at that power
 is 0.42% of the supply (7.6 mV) on each rail, about a seventh of the 3% per

@@ -647,6 +647,16 @@ otherwise; area is the standard-cell area without fill.
      - 153 (trial t1's)
      - 0 markers
      - 445,083 (A), 444,998 (B)
+   * - :doc:`closure_m` (run r12: run r10's folder, useful skew within the
+       tree's latest arrival)
+     - 75bc5de
+     - sign-off of both revisions: SIGNOFF OPEN (electrical, goals)
+     - +0.039
+     - 0
+     - +0.050 (ff)
+     - 153 (trial t1's)
+     - 0 markers
+     - 445,087 (A), 445,002 (B)
 
 Records without layout: :doc:`model_accuracy` (the model against the
 specification) and :doc:`mutants` (bench, coverage and mutants).

@@ -1,11 +1,12 @@
-Runs r7 to r11: the last ECO on run r6's slew ECO database
+Runs r7 to r12: the last ECO on run r6's slew ECO database
 ==========================================================
 
-Runs r7 to r11 finish both revisions on the RTL of ``99419a2`` from run
+Runs r7 to r12 finish both revisions on the RTL of ``99419a2`` from run
 r6's database (:doc:`closure_l`). Runs r7, r8 and r9 are each ``make
 signoff SIGNOFF_FLAGS=--record`` in a clone of its commit with run r6's
-build folder copied in; run r10 carried on in run r9's clone and folder at
-later commits, and run r11 in run r8's. That folder held revision B through the slew ECO
+build folder copied in; runs r10 and r12 carried on in run r9's clone and
+folder at later commits, and run r11 in run r8's. Run r12 is the one that
+the README's figures come from. That folder held revision B through the slew ECO
 (``8_5_eco_slew``) and revision A through its stitched netlist, and no
 stage before the last ECO has changed its inputs since, so each run
 started at revision B's last ECO. None of them is a run from an empty build
@@ -374,15 +375,78 @@ second start, revision B's final database, GDS and views 4 min, revision
 A's grow stage, final database and views 6 min, sign-off 13 min on the two
 revisions side by side, and the project's own checks 8 min after it.
 
+Run r12 (``75bc5de``): useful skew within the tree's latest arrival
+--------------------------------------------------------------------
+
+The skew step's bound is now the tree's latest register clock arrival
+where that is past ``ECO_LAST_SKEW_MAX_ARRIVAL_NS``, so that a clock buffer
+raises neither the insertion delay nor the skew. Run r12 is run r10's clone
+and folder at ``75bc5de``, started at 16:21. The last ECO ran again from
+its detour session; the detour and sizing sessions repeated run r10's. The
+skew session read the tree's latest register arrival at 3.855 ns and put a
+``clkbuf_1`` in front of ``discriminator.product[15]``'s clock pin (its
+setup -0.037 ns, then +0.086 ns; its clock 3.401 ns, then 3.548 ns; output
+setup 5.127 ns, hold into it 3.901 ns). Two nets were routed again (20
+markers after the first pass, none after the fourth), and setup at
+ss_100C_1v60 on the extraction after the stage was +0.037 ns. The hold ECO
+repeated run r10's: the delay cell on ``queue[3][15]/SCD``, the three
+diodes, and hold at ff_n40C_1v95 in shift mode +0.0503 ns.
+
+Sign-off in ``make signoff`` read the pending list of run r10's record,
+whose slack row then had nothing under it, and so failed the slack check
+on that row alone (``pending/*: nothing fails under the pending row
+despreader:slack``); every timing item passed. The row was taken out, and
+sign-off ran again on each revision, side by side, with ``--record``, on
+the same databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - verdict
+     - SIGNOFF OPEN, 26 passed
+     - SIGNOFF OPEN, 27 passed
+   * - open (pending list)
+     - electrical, goals
+     - electrical, goals
+   * - setup, worst over the corners and modes
+     - +0.039 ns (ss_100C_1v60, func; ``decision_set`` to ``product[21]``)
+     - the same
+   * - hold, worst over the corners and modes
+     - +0.050 ns (ff_n40C_1v95, both modes)
+     - the same
+   * - slew and capacitance at ss_100C_1v60, both modes
+     - 55 pins over 0.75 ns (worst ``wire15080/A``, 1.023 ns); one SRAM
+       output at 28.0 fF against 27.56 fF
+     - the same
+   * - die area
+     - 3,739,738 um2
+     - 3,552,760 um2
+   * - passed
+     - every other check, slack among them; DRC 0
+     - the same, and frozen (5 of 5 against revision A)
+   * - figures
+     - 445,087 um2 of cells, 2.790 m of wire, 115.5 mW, IR drop 0.42%;
+       clock slew 129.9 ps, skew figure 0.749 ns
+     - 445,002 um2, 2.787 m, 115.5 mW, 0.42%; 129.9 ps, 0.749 ns
+
+The project's own checks, in ``make signoff``, gave run r10's results: all
+passed but the tree report, whose figures at every corner are run r10's
+(3.855 ns insertion and 0.677 ns skew at ss_100C_1v60). Stage times: the
+last ECO 25 min, the hold ECO 16 min, both revisions' final databases and
+views 10 min, sign-off 17 min in ``make signoff`` (the second sign-off,
+14 min, ran beside its end and the own checks).
+
 What was not run
 ----------------
 
 No run here started from an empty build folder: each began at the last ECO
 on run r6's slew ECO database, which in turn carries trial t1's route
 (:doc:`closure_k`, :doc:`closure_l`). The routed netlists were simulated
-only by sign-off's gate-level bench. The useful-skew bound of the last ECO
-(3.47 ns) was not changed, although the tree's latest sink already arrives
-at 3.855 ns; a buffer on ``product[15]`` would have stayed below that.
-The clock tree was not rebuilt, so its insertion miss stands. The 152
+only by sign-off's gate-level bench. The clock tree was not rebuilt, so its
+insertion miss stands, and the useful skew of run r12 puts one more clock
+pin past 3.5 ns at ss_100C_1v60. The 152
 markers that a detailed route with no net to route began with in run r8's
 skew round were not traced.
