@@ -47,7 +47,7 @@ move to even steps on the line from the driver to the centre of the loads.
 A chain moves only if a trial global route keeps every one of its nets
 within 100 um of its pins' box (``flow/scripts/eco_detour_probe.tcl``, in a
 session of its own). Otherwise the chain stays as it was. A trial route of
-the two chains above, made by hand on run r6's database, kept the first
+the two chains above, run in a scratch session on run r6's database, kept the first
 chain's three nets in the strip. The second chain's middle net, a straight
 195 um, went round the south margin again, from x = 1,587 to 2,297 um and
 down to y = 6 um: the global route found no room for it in the strip
@@ -203,7 +203,7 @@ and ``229``), the re-despreader's ``east_2_south_2`` clock gate and two
 ss_100C_1v60 the trunk takes 2.03 ns to ``clock_trunk_south_3`` and the
 three delay cells 0.51 ns. The tree stage built the tree on trial t1's
 placement (:doc:`closure_k`), and the last ECO of run r8 put no clock buffer
-into it. Read by hand on revision B's final database with the hand-off
+into it. Read with an analysis script outside the flow on revision B's final database with the hand-off
 parasitics at ss_100C_1v60, 731 of the 5,024 clock pins have a late arrival
 after 3.5 ns (203 after 3.8 ns), and the tree holds 237 delay cells
 (``clock_delay_*``). So the miss is spread over many branches of the tree,
@@ -241,7 +241,7 @@ hold ECO repairs them in a last session of its own, which reads its
 database from disk as the antenna stage does. That session also puts a
 delay cell (``dlygate4sd1_1``) in front of each scan input whose hold slack
 at ff_n40C_1v95 is still below zero. A first version of it, with the scan
-inputs only, was tried by hand on run r8's hold ECO database at three
+inputs only, was tried in a scratch session on run r8's hold ECO database at three
 threads: ``queue[3][15]/SCD`` went from -0.0096 to +0.0468 ns, with two
 nets routed again and no net over the antenna ratio.
 
