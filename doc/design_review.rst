@@ -181,7 +181,12 @@ Later cases
        alone twice in a burst, once in each ``clk`` phase of
        ``clk_lite_en``, with a read held across it; both resets together
        (seed 1) or up to six cycles apart in either order (seed 2). The
-       phase of ``rst_n`` alone is not chosen, only printed
+       phase of ``rst_n`` alone is not chosen, only printed. In both runs
+       ``rst_n`` also falls with a packet's last word held by the receiver
+       and taken at the second ``clk`` edge after the fall, one edge before
+       the reset acts: the word must be the packet's last, and with
+       ``IRQ_ENABLE.DONE`` set, ``irq`` must stay low for 40 cycles after the
+       release, ``IRQ_STATUS.DONE`` clear and ``BURST_COUNT`` 0
    * - S4
      - After ``rst_n`` alone in mid-burst, the rest of the burst could hang
        the input or be taken as a new burst, and the output packet is cut

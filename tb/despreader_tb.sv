@@ -360,6 +360,11 @@ module despreader_tb;
     int tail_gap = 0;
     int stray_beat = -1;
     int backpressure_percent = 0;
+
+    // The sink holds m_axis_tready low on a packet's last word while
+    // hold_last_word is set, until the clk edge after cycle hold_release_cycle
+    bit     hold_last_word = 1'b0;
+    longint hold_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
     bit lite_ready_random = 1'b0;
 
     // Stream state of the source, the sink and the monitor
@@ -532,7 +537,9 @@ module despreader_tb;
                 end
             end
 
-            if (backpressure_percent > 0)
+            if (hold_last_word && sink_word == WORDS - 1 && cycle < hold_release_cycle)
+                m_axis_tready = 1'b0;
+            else if (backpressure_percent > 0)
                 m_axis_tready = random_below(SINK_STREAM, 100) >= backpressure_percent;
             else
                 m_axis_tready = 1'b1;
@@ -1087,6 +1094,64 @@ module despreader_tb;
         end
     endtask
 
+    // A packet's last word accepted at the second clk edge after rst_n falls,
+    // one edge before the reset acts (interface, Resets): the packet is
+    // delivered whole, and with IRQ_ENABLE.DONE set neither DONE nor irq rises
+    // and BURST_COUNT stays 0 after the reset
+    task automatic last_word_at_main_reset(input int burst);
+        int     job;
+        longint fall;
+        bit     taken;
+        logic [31:0] expected;
+        string  what;
+        lite_write(IRQ_STATUS, 32'hF);
+        lite_write(IRQ_ENABLE, DONE);
+        expect_pins(1'b0, 1'b0, "before the last word at rst_n");
+        hold_last_word = 1'b1;
+        hold_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+        job = push_burst(burst);
+        expected = case_words[burst * WORDS + WORDS - 1];
+
+        // The last word waits with m_axis_tready low
+        while (!(sink_word == WORDS - 1 && m_axis_tvalid && m_axis_tlast)) begin
+            if (overdue(job)) begin
+                fail($sformatf("case %s burst %0d: last word not offered after %0d cycles", case_name, burst,
+                               PACKET_TIMEOUT));
+                break;
+            end
+            clock_step();
+        end
+        fall = cycle;
+        what = $sformatf("last word taken at the second clk edge after rst_n fell at cycle %0d", fall);
+        $display("%s", what);
+        hold_release_cycle = fall + 1;
+        rst_n = 1'b0;
+        clock_step();
+        @(negedge clk);
+        taken = m_axis_tvalid && m_axis_tready && m_axis_tlast;
+        if (!taken)
+            fail($sformatf("%s: the last word was not offered with m_axis_tready high at the second edge", what));
+        else if (m_axis_tdata !== expected)
+            fail($sformatf("%s: last word 0x%08h, expected 0x%08h", what, m_axis_tdata, expected));
+        clock_step();
+        wait_cycles(2);
+        rst_n = 1'b1;
+        hold_last_word = 1'b0;
+        if (!job_dropped[job])
+            fail($sformatf("%s: the sink did not drop the packet at rst_n", what));
+
+        // DONE would set by the third clk edge after the first edge out of reset
+        repeat (40) begin
+            clock_step();
+            if (irq !== 1'b0)
+                fail($sformatf("%s: irq %0d at cycle %0d after the reset", what, irq, cycle));
+        end
+        expect_register(IRQ_STATUS, 32'h0, what, DONE);
+        expect_register(BURST_COUNT, 32'h0, what);
+        expect_pins(1'b0, 1'b0, what);
+        lite_write(IRQ_ENABLE, 32'h0);
+    endtask
+
     // To just after edge L0, at which the write's ready rises
     task automatic wait_write_ready(output longint ready_cycle);
         while (!s_axil_awready)
@@ -1303,6 +1368,7 @@ module despreader_tb;
             wait_packet(job);
             check_after_packet(job, 1'b0);
         end
+        last_word_at_main_reset(0);
 
         // lite_rst_n alone, twice in one burst, in both clk phases of clk_lite_en
         job = push_burst(0);
