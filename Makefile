@@ -42,8 +42,20 @@ accuracy:
 probes:
 	python3 tb/rtl_probes.py --out build/ci/probes
 
+# The GDS antenna check on a probe layout (tests/antenna/probe.def): a
+# buffer input on 500 um of met1 must fail, the same with a diode must pass
+.PHONY: antenna_probe
+antenna_probe: tests/antenna/probe.def scripts/antenna_gds.py flow/scripts/stream_gds.py
+	@mkdir -p build/antenna_probe
+	MACRO_LEFS= MACRO_MASTERS= $(PYTHON_EXE) flow/scripts/stream_gds.py $< build/antenna_probe/probe.gds
+	MACRO_LEFS= $(PYTHON_EXE) scripts/antenna_gds.py build/antenna_probe/probe.gds $< $(TECH_LEF) \
+		build/antenna_probe/antenna.txt; test $$? -eq 1
+	cat build/antenna_probe/antenna.txt
+	grep -q '^nets over the limit: 1$$' build/antenna_probe/antenna.txt
+	grep -q '^met1 long_exposed: .* gates exposed/A$$' build/antenna_probe/antenna.txt
+
 # The README's test command
-ci: function flow_ci early checker xcheck accuracy probes
+ci: function flow_ci early checker xcheck accuracy probes antenna_probe
 
 # Sign-off of both revisions from a clean checkout: revision A through its
 # scan stage, whose stitched netlist revision B takes, then revision B's
@@ -91,6 +103,7 @@ own_checks: $(BUILD_DIR)/final.odb build/a/reports/scan_chains.txt
 		grep '^corner' $(BUILD_DIR)/reports/9_clock_tree_$$corner.log || status=1; \
 	done; \
 	$(MAKE) handoff_check || status=1; \
+	$(MAKE) antenna_gds || status=1; \
 	$(MAKE) floorplan_check || status=1; \
 	if [ $(REVISION) = b ]; then $(MAKE) abstracts || status=1; fi; \
 	exit $$status

@@ -260,6 +260,16 @@ endif
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/scripts/stream_gds.py
 	$(PYTHON_EXE) flow/scripts/stream_gds.py $(BUILD_DIR)/final.def $@ 2>&1 | tee $(LOGS)/9_gds.log
 
+# Antenna check of the GDS, with the layout inside every cell and SRAM,
+# which check_antennas reads only as their LEFs state them
+# (scripts/antenna_gds.py); it runs on each call, and fails on a net over
+# its limit
+.PHONY: antenna_gds
+antenna_gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(BUILD_DIR)/reports
+	$(PYTHON_EXE) scripts/antenna_gds.py $< $(BUILD_DIR)/final.def $(TECH_LEF) $(BUILD_DIR)/reports/antenna_gds.txt \
+		> $(LOGS)/9_antenna_gds.log 2>&1; status=$$?; tail -n 12 $(BUILD_DIR)/reports/antenna_gds.txt $(LOGS)/9_antenna_gds.log; exit $$status
+
 # Picture of the routed block
 $(BUILD_DIR)/8_route.png: $(BUILD_DIR)/8_route.odb flow/scripts/picture.py
 	$(PYTHON_EXE) flow/scripts/picture.py $(BUILD_DIR)/8_route.def $@ routed
