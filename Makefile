@@ -45,7 +45,7 @@ probes:
 # The GDS antenna check on a probe layout (tests/antenna/probe.def): a
 # buffer input on 500 um of met1 must fail, the same with a diode must pass
 .PHONY: antenna_probe
-antenna_probe: tests/antenna/probe.def scripts/antenna_gds.py flow/scripts/stream_gds.py
+antenna_probe: tests/antenna/probe.def scripts/antenna_gds.py flow/scripts/stream_gds.py $(CELL_LEF)
 	@mkdir -p build/antenna_probe
 	MACRO_LEFS= MACRO_MASTERS= $(PYTHON_EXE) flow/scripts/stream_gds.py $< build/antenna_probe/probe.gds
 	MACRO_LEFS= $(PYTHON_EXE) scripts/antenna_gds.py build/antenna_probe/probe.gds $< $(TECH_LEF) \

@@ -12,7 +12,10 @@ export THREADS := 2
 # Kit
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 export TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-export CELL_LEF := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+# The flow reads a run-time copy of the cell LEF whose diode has no gate
+# area (flow/scripts/antenna_lef.py, flow/flow.mk)
+export CELL_LEF_SOURCE := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+export CELL_LEF := build/views/sky130_fd_sc_hd.lef
 export MACRO_LEF_SOURCES := $(KIT)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	$(KIT)/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 export MACRO_ANTENNA_GATE_AREA := 0.06

@@ -52,6 +52,15 @@ build/views/%.lib: $(KIT)/sky130_sram_macros/lib/%.lib
 	@mkdir -p $(@D)
 	{ echo "/* Generated from $< by flow/flow.mk without max_transition */"; sed '/max_transition *: *0.04 *;/d' $<; } > $@
 
+# Cell LEF for the flow: the kit's, with no gate area on the antenna diode,
+# which check_antennas added to the gate area of the net it stands on, and
+# a gate area on any input pin that states none (flow/scripts/antenna_lef.py).
+# With the kit's LEF a diode passed nets whose side area over their real
+# gates was over the limit in the GDS (scripts/antenna_gds.py).
+$(CELL_LEF): $(CELL_LEF_SOURCE) flow/scripts/antenna_lef.py
+	@mkdir -p $(@D)
+	python3 flow/scripts/antenna_lef.py $< $@ $(MACRO_ANTENNA_GATE_AREA)
+
 # SRAM abstracts for the flow, with a gate area on every input pin. The kit's
 # LEFs state none, so the antenna check would pass nets into the macros that
 # break the rule in the layout.
@@ -74,7 +83,7 @@ build/a/1_synth.v: build/a/stamps/synth
 	@cat build/a/synth_cells.txt
 
 # 2 Scan replacement and outline
-$(STAMPS)/floorplan: $(NETLIST) $(OUTLINE_A) $(MACRO_LIBS) $(MACRO_LEFS) flow/scripts/load.tcl flow/scripts/floorplan.tcl FORCE
+$(STAMPS)/floorplan: $(NETLIST) $(OUTLINE_A) $(MACRO_LIBS) $(MACRO_LEFS) $(CELL_LEF) flow/scripts/load.tcl flow/scripts/floorplan.tcl FORCE
 	$(call stamp,REVISION DONT_USE CHECKER_CELLS SCAN_CHAINS CORE_UTILIZATION ASPECT_RATIO DIE_MARGIN NORTH_STRIP_PCT SITE)
 
 $(BUILD_DIR)/2_1_floorplan.odb: $(STAMPS)/floorplan
