@@ -212,9 +212,13 @@ $(BUILD_DIR)/8_6_eco_last.odb: $(STAMPS)/eco_last
 # of its own a delay cell (ECO_LAST_HOLD_CELL) in front of each scan input
 # still below zero and the antennas of the whole block, the last ECO's too
 # (flow/scripts/eco_hold_fast.tcl)
+# The hold ECO's diodes: enough for the reported ratio with 10% to spare,
+# at most eight beside one gate
+export ANTENNA_DIODE_MARGIN := 0.1
+export ANTENNA_DIODES_MAX := 8
 $(STAMPS)/eco_hold_fast: $(BUILD_DIR)/8_6_eco_last.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/extract.tcl \
 		flow/scripts/eco.tcl flow/scripts/eco_hold_fast.tcl flow/scripts/setup_slack.tcl flow/constraints/shift.sdc flow/constraints/func.sdc FORCE
-	$(call stamp,ECO_MARGIN_NS HOLD_DONT_USE FAST_CORNER SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL NPC_PAD_LEFT ANTENNA_ROUNDS_ROUTED DIODE_CELL ECO_LAST_HOLD_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+	$(call stamp,ECO_MARGIN_NS HOLD_DONT_USE FAST_CORNER SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL NPC_PAD_LEFT ANTENNA_ROUNDS_ROUTED ANTENNA_DIODE_MARGIN ANTENNA_DIODES_MAX DIODE_CELL ECO_LAST_HOLD_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
 
 $(BUILD_DIR)/8_7_eco_hold_fast.odb: export ECO_INPUT := 8_6_eco_last
 $(BUILD_DIR)/8_7_eco_hold_fast.odb: export ECO_CORNER := $(FAST_CORNER)
