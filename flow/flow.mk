@@ -29,6 +29,7 @@ STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
 OPENROAD := openroad -no_init -no_splash -exit
 PYTHON_EXE ?= python3
+export PYTHON_EXE
 
 FORCE:
 

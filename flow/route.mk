@@ -216,9 +216,13 @@ $(BUILD_DIR)/8_6_eco_last.odb: $(STAMPS)/eco_last
 # at most eight beside one gate
 export ANTENNA_DIODE_MARGIN := 0.1
 export ANTENNA_DIODES_MAX := 8
+# Rounds of diodes for the GDS antenna check's findings, after those of
+# check_antennas
+export ANTENNA_GDS_ROUNDS := 2
 $(STAMPS)/eco_hold_fast: $(BUILD_DIR)/8_6_eco_last.odb $(MACRO_LIBS) flow/scripts/load.tcl flow/scripts/net_names.tcl flow/scripts/extract.tcl \
-		flow/scripts/eco.tcl flow/scripts/eco_hold_fast.tcl flow/scripts/setup_slack.tcl flow/constraints/shift.sdc flow/constraints/func.sdc FORCE
-	$(call stamp,ECO_MARGIN_NS HOLD_DONT_USE FAST_CORNER SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL NPC_PAD_LEFT ANTENNA_ROUNDS_ROUTED ANTENNA_DIODE_MARGIN ANTENNA_DIODES_MAX DIODE_CELL ECO_LAST_HOLD_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+		flow/scripts/eco.tcl flow/scripts/eco_hold_fast.tcl flow/scripts/antenna_diodes.tcl scripts/antenna_gds.py flow/scripts/stream_gds.py \
+		$(CELL_LEF) flow/scripts/setup_slack.tcl flow/constraints/shift.sdc flow/constraints/func.sdc FORCE
+	$(call stamp,ECO_MARGIN_NS HOLD_DONT_USE FAST_CORNER SLOW_CORNER ROUTE_THREADS ECO_ROUTE_END_ITERATION FILL_CELLS TIE_CELL NPC_PAD_LEFT ANTENNA_ROUNDS_ROUTED ANTENNA_DIODE_MARGIN ANTENNA_DIODES_MAX ANTENNA_GDS_ROUNDS DIODE_CELL ECO_LAST_HOLD_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
 
 $(BUILD_DIR)/8_7_eco_hold_fast.odb: export ECO_INPUT := 8_6_eco_last
 $(BUILD_DIR)/8_7_eco_hold_fast.odb: export ECO_CORNER := $(FAST_CORNER)

@@ -24,142 +24,8 @@
 # whole block, the last ECO's too, with a diode beside each gate over the
 # ratio (add_diodes below): the last ECO leaves them to this stage, since
 # repair_antennas crashed in it after its sizing's route in runs r7 and r9.
-# Diodes (DIODE_CELL) beside the gate of each pin that the antenna report
-# marks as over the ratio, on the pin's net, as many as the technology
-# LEF's ANTENNADIFFSIDEAREARATIO needs for the reported side-area ratio with
-# ANTENNA_DIODE_MARGIN to spare, at most ANTENNA_DIODES_MAX for a pin. The
-# diodes are legalized with every other cell locked; the net loses its
-# wires and the detailed route after it routes it again within the guides
-# of its last global route, and a diode that the legalizer put outside
-# them is taken out again. A new global route of such a net in the
-# crossroads between B1, B2, F0 and B5 took it to 425 fF, and setup at
-# ss_100C_1v60 from +0.024 to -1.432 ns (runs/closure_n.rst). This stands
-# in for repair_antennas here: on run r10's last ECO database (two nets over
-# the ratio on met3, side area 795 to 856 against 400) repair_antennas
-# crashed in this session (signal 11 in grt::RepairAntennas::setDiodeLoc),
-# as it had in the last ECO in runs r7 and r9. The cell LEF's diode has no
-# gate area (flow/scripts/antenna_lef.py), so the report's ratios are those
-# of the gates alone.
-
-# The side-area PWL of a layer in the technology LEF, as {diffusion ratio}
-# points
-proc side_area_pwl {layer} {
-    set file [open $::env(TECH_LEF)]
-    set text [read $file]
-    close $file
-    if {![regexp [format {\nLAYER %s\s*\n(.*?)\nEND %s\s*\n} $layer $layer] $text -> body]
-            || ![regexp {ANTENNADIFFSIDEAREARATIO\s+PWL\s*\((.*?)\)\s*;} $body -> points]} {
-        error "no ANTENNADIFFSIDEAREARATIO PWL for $layer in $::env(TECH_LEF)"
-    }
-    return [regexp -all -inline {[-0-9.eE+]+} $points]
-}
-
-# The least diffusion area at which the PWL reaches ratio (1e9 beyond it)
-proc pwl_diffusion {values ratio} {
-    lassign $values x0 y0
-    if {$ratio <= $y0} { return 0.0 }
-    foreach {x1 y1} [lrange $values 2 end] {
-        if {$ratio <= $y1} { return [expr {$x0 + ($ratio - $y0) * ($x1 - $x0) / ($y1 - $y0)}] }
-        set x0 $x1
-        set y0 $y1
-    }
-    return 1e9
-}
-
-proc diode_diff_area {} {
-    set file [open $::env(CELL_LEF)]
-    set text [read $file]
-    close $file
-    if {![regexp [format {\nMACRO %s\s*\n(.*?)\nEND %s} $::env(DIODE_CELL) $::env(DIODE_CELL)] $text -> body]
-            || ![regexp {ANTENNADIFFAREA\s+([0-9.]+)} $body -> area]} {
-        error "no ANTENNADIFFAREA for $::env(DIODE_CELL) in $::env(CELL_LEF)"
-    }
-    return $area
-}
-
-proc add_diodes {report round record} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $::env(DIODE_CELL)]
-    if {$master eq "NULL"} { error "no master $::env(DIODE_CELL)" }
-    set diode_area [diode_diff_area]
-    set file [open $report]
-    set net ""
-    set pin ""
-    set layer ""
-    set ratio 0
-    set needs {}
-    while {[gets $file line] >= 0} {
-        if {[regexp {^Net: (\S+)} $line -> net]} continue
-        if {[regexp {^\s+Pin: +(\S+)} $line -> pin]} continue
-        if {[regexp {^\s+Layer: +(\S+)} $line -> layer]} continue
-        if {[regexp {^\s+Partial area ratio: +([0-9.]+)} $line -> ratio]} continue
-        if {[regexp {^\s+Required ratio: +([0-9.]+) \(Side area\) \(VIOLATED\)} $line -> required] && $pin ne ""} {
-            set pwl [side_area_pwl $layer]
-            set more [expr {[pwl_diffusion $pwl [expr {$ratio * (1.0 + $::env(ANTENNA_DIODE_MARGIN))}]]
-                            - [pwl_diffusion $pwl $required]}]
-            set count [expr {min($::env(ANTENNA_DIODES_MAX), max(1, int(ceil($more / $diode_area))))}]
-            if {![dict exists $needs $pin] || [lindex [dict get $needs $pin] 1] < $count} {
-                dict set needs $pin [list $net $count $layer $ratio $required]
-            }
-        }
-    }
-    close $file
-    if {![dict size $needs]} { error "$report: no pin over the antenna ratio could be read" }
-    set index 0
-    set diodes {}
-    dict for {pin need} $needs {
-        lassign $need name count layer ratio required
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        set net [$block findNet $name]
-        if {$inst eq "NULL" || $net eq "NULL"} { error "$report: no instance or net for $pin on $name" }
-        lassign [$inst getLocation] x y
-        for {set i 0} {$i < $count} {incr i} {
-            set diode [odb::dbInst_create $block $master eco_antenna_${round}_[incr index]]
-            $diode setLocation $x $y
-            $diode setPlacementStatus PLACED
-            [$diode findITerm DIODE] connect $net
-            lappend diodes $diode
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        puts "ECO antenna: $count $::env(DIODE_CELL) on $name beside $pin ($layer $ratio against $required)"
-        puts $record "round $round: $count diodes on $name beside $pin ($layer side-area ratio $ratio against $required)"
-    }
-    global_connect
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    # The net keeps the guides of its last route, and the detailed route
-    # follows them, so a diode outside them comes out again
-    set removed 0
-    foreach diode $diodes {
-        set net [[$diode findITerm DIODE] getNet]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        set box [$diode getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set inside 0
-        foreach guide [$net getGuides] {
-            set area [$guide getBox]
-            if {$x >= [$area xMin] && $x <= [$area xMax] && $y >= [$area yMin] && $y <= [$area yMax]} { set inside 1 }
-        }
-        if {!$inside} {
-            puts "ECO antenna: [$diode getName] stands outside the guides of [$net getName], taken out"
-            puts $record "round $round: [$diode getName] outside the guides of [$net getName], taken out"
-            odb::dbInst_destroy $diode
-            incr removed
-        }
-    }
-    puts "ECO antenna round $round: [expr {[llength $diodes] - $removed}] diodes on [dict size $needs] pins, $removed outside the guides"
-}
+# The antenna diodes: flow/scripts/antenna_diodes.tcl
+source flow/scripts/antenna_diodes.tcl
 
 # Setup at the slow corner after the stage, against the last ECO's
 # figure, since the hold cells and the rerouted nets can cost setup
@@ -239,7 +105,13 @@ proc scan_hold_phase {} {
         puts $record [format "scan inputs below zero hold at %s: none (worst hold %.4f ns)" $corner $before]
         puts "ECO scan hold: no scan input below zero"
     }
-    if {![llength $pins] && $antennas == 0} {
+    # The GDS antenna check (scripts/antenna_gds.py) reads the metal and
+    # gates of every cell and SRAM, and its side areas ran 5 to 9% over
+    # check_antennas' on run r17's detailed route (runs/closure_o.rst)
+    set gds [run_antenna_gds $reports/$::env(ECO_NAME)_gds]
+    puts $record "nets over the limit in the GDS antenna check before the last session: [lindex $gds 0]"
+    set first_antennas $antennas
+    if {![llength $pins] && $antennas == 0 && [lindex $gds 0] == 0} {
         foreach net $kept_nets { $net setDoNotTouch 1 }
         close $record
         setup_guard
@@ -312,11 +184,25 @@ proc scan_hold_phase {} {
     for {set round 1} {$round <= $::env(ANTENNA_ROUNDS_ROUTED) && $antennas > 0} {incr round} {
         set report $reports/$::env(ECO_NAME)_antennas_$round.txt
         check_antennas -report_file $report
-        add_diodes $report $round $record
+        add_diodes [report_needs $report] $round $record
         detailed_route -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
             -output_drc $reports/$::env(ECO_NAME)_scan_drc.rpt -verbose 1
         set antennas [check_antennas]
     }
+    # Then diodes for what the GDS check finds, a few rounds at most; what
+    # is left is recorded, and the own check on the final GDS fails on it
+    if {[llength $pins] || $first_antennas > 0} {
+        set gds [run_antenna_gds $reports/$::env(ECO_NAME)_gds_0]
+    }
+    for {set round 1} {$round <= $::env(ANTENNA_GDS_ROUNDS) && [lindex $gds 0] > 0 && $antennas == 0} {incr round} {
+        add_diodes [gds_needs [lindex $gds 1]] gds$round $record
+        detailed_route -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
+            -output_drc $reports/$::env(ECO_NAME)_scan_drc.rpt -verbose 1
+        set antennas [check_antennas]
+        set gds [run_antenna_gds $reports/$::env(ECO_NAME)_gds_$round]
+    }
+    puts $record "nets over the limit in the GDS antenna check after the last session: [lindex $gds 0]"
+    if {[lindex $gds 0] > 0} { puts "ECO antenna: [lindex $gds 0] nets over the limit in the GDS antenna check remain" }
     foreach net $kept_nets { $net setDoNotTouch 1 }
     if {$antennas > 0} { error "$antennas nets over the antenna ratio after the hold ECO's last session" }
     filler_placement $::env(FILL_CELLS)

@@ -1,0 +1,220 @@
+# Diodes beside gates over the antenna ratio, for the hold ECO's last
+# session (flow/scripts/eco_hold_fast.tcl)
+
+# Diodes (DIODE_CELL) beside the gate of each pin that check_antennas, or
+# the GDS antenna check (scripts/antenna_gds.py), marks as over the ratio,
+# on the pin's net, as many as the technology LEF's ANTENNADIFFSIDEAREARATIO needs for the reported side-area ratio with
+# ANTENNA_DIODE_MARGIN to spare, at most ANTENNA_DIODES_MAX for a pin. The
+# diodes are legalized with every other cell locked; the net loses its
+# wires and the detailed route after it routes it again within the guides
+# of its last global route, and a diode that the legalizer put outside
+# them is taken out again. A new global route of such a net in the
+# crossroads between B1, B2, F0 and B5 took it to 425 fF, and setup at
+# ss_100C_1v60 from +0.024 to -1.432 ns (runs/closure_n.rst). This stands
+# in for repair_antennas here: on run r10's last ECO database (two nets over
+# the ratio on met3, side area 795 to 856 against 400) repair_antennas
+# crashed in this session (signal 11 in grt::RepairAntennas::setDiodeLoc),
+# as it had in the last ECO in runs r7 and r9. The cell LEF's diode has no
+# gate area (flow/scripts/antenna_lef.py), so the report's ratios are those
+# of the gates alone.
+
+# The side-area PWL of a layer in the technology LEF, as {diffusion ratio}
+# points
+proc side_area_pwl {layer} {
+    set file [open $::env(TECH_LEF)]
+    set text [read $file]
+    close $file
+    if {![regexp [format {\nLAYER %s\s*\n(.*?)\nEND %s\s*\n} $layer $layer] $text -> body]
+            || ![regexp {ANTENNADIFFSIDEAREARATIO\s+PWL\s*\((.*?)\)\s*;} $body -> points]} {
+        error "no ANTENNADIFFSIDEAREARATIO PWL for $layer in $::env(TECH_LEF)"
+    }
+    return [regexp -all -inline {[-0-9.eE+]+} $points]
+}
+
+# The least diffusion area at which the PWL reaches ratio (1e9 beyond it)
+proc pwl_diffusion {values ratio} {
+    lassign $values x0 y0
+    if {$ratio <= $y0} { return 0.0 }
+    foreach {x1 y1} [lrange $values 2 end] {
+        if {$ratio <= $y1} { return [expr {$x0 + ($ratio - $y0) * ($x1 - $x0) / ($y1 - $y0)}] }
+        set x0 $x1
+        set y0 $y1
+    }
+    return 1e9
+}
+
+proc diode_diff_area {} {
+    set file [open $::env(CELL_LEF)]
+    set text [read $file]
+    close $file
+    if {![regexp [format {\nMACRO %s\s*\n(.*?)\nEND %s} $::env(DIODE_CELL) $::env(DIODE_CELL)] $text -> body]
+            || ![regexp {ANTENNADIFFAREA\s+([0-9.]+)} $body -> area]} {
+        error "no ANTENNADIFFAREA for $::env(DIODE_CELL) in $::env(CELL_LEF)"
+    }
+    return $area
+}
+
+# Diodes for each pin that check_antennas marks as over the ratio: a dict
+# pin -> {net count layer ratio required}
+proc report_needs {report} {
+    set diode_area [diode_diff_area]
+    set file [open $report]
+    set net ""
+    set pin ""
+    set layer ""
+    set ratio 0
+    set needs {}
+    while {[gets $file line] >= 0} {
+        if {[regexp {^Net: (\S+)} $line -> net]} continue
+        if {[regexp {^\s+Pin: +(\S+)} $line -> pin]} continue
+        if {[regexp {^\s+Layer: +(\S+)} $line -> layer]} continue
+        if {[regexp {^\s+Partial area ratio: +([0-9.]+)} $line -> ratio]} continue
+        if {[regexp {^\s+Required ratio: +([0-9.]+) \(Side area\) \(VIOLATED\)} $line -> required] && $pin ne ""} {
+            set pwl [side_area_pwl $layer]
+            set count [diodes_for $pwl $ratio [pwl_diffusion $pwl $required] $diode_area]
+            if {![dict exists $needs $pin] || [lindex [dict get $needs $pin] 1] < $count} {
+                dict set needs $pin [list $net $count $layer $ratio $required]
+            }
+        }
+    }
+    close $file
+    if {![dict size $needs]} { error "$report: no pin over the antenna ratio could be read" }
+    return $needs
+}
+
+# The diodes that bring a side-area ratio within the PWL with
+# ANTENNA_DIODE_MARGIN to spare, from the diffusion area already joined;
+# at least one, at most ANTENNA_DIODES_MAX
+proc diodes_for {pwl ratio diffusion diode_area} {
+    set more [expr {[pwl_diffusion $pwl [expr {$ratio * (1.0 + $::env(ANTENNA_DIODE_MARGIN))}]] - $diffusion}]
+    return [expr {min($::env(ANTENNA_DIODES_MAX), max(1, int(ceil($more / $diode_area))))}]
+}
+
+# The same from the GDS antenna check's report (scripts/antenna_gds.py),
+# whose names are the DEF's: each gate of a net over the limit gets its
+# share of the diodes that the net needs. Gates inside a macro get none.
+proc gds_needs {report} {
+    set block [ord::get_db_block]
+    set diode_area [diode_diff_area]
+    set file [open $report]
+    set needs {}
+    set lines 0
+    set over -1
+    while {[gets $file line] >= 0} {
+        regexp {^nets over the limit: ([0-9]+)} $line -> over
+        if {![regexp {^(\S+) (\S+): ([0-9.]+) against ([0-9.]+) \(gate [0-9.]+ um2, diffusion ([0-9.]+) um2, side area [0-9.]+ um2\); gates (.*)$} \
+                $line -> layer name ratio required diffusion gates]} continue
+        incr lines
+        set pins {}
+        foreach gate $gates {
+            set slash [string last / $gate]
+            set inst [find_escaped findInst [string range $gate 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+            lappend pins "[$inst getName]/[string range $gate [expr {$slash + 1}] end]"
+        }
+        if {![llength $pins]} continue
+        set net [find_escaped findNet $name]
+        if {$net eq "NULL"} { error "$report: no net $name" }
+        set count [diodes_for [side_area_pwl $layer] $ratio $diffusion $diode_area]
+        set each [expr {max(1, int(ceil(double($count) / [llength $pins])))}]
+        foreach pin $pins {
+            if {![dict exists $needs $pin] || [lindex [dict get $needs $pin] 1] < $each} {
+                dict set needs $pin [list [$net getName] $each $layer $ratio $required]
+            }
+        }
+    }
+    close $file
+    if {$over < 0 || $lines != $over} { error "$report: $lines lines read for $over nets over the limit" }
+    return $needs
+}
+
+# A block object by the DEF's name, or by the same with its brackets escaped
+proc find_escaped {method name} {
+    set block [ord::get_db_block]
+    set object [$block $method $name]
+    if {$object eq "NULL"} { set object [$block $method [string map {[ \\[ ] \\]} $name]] }
+    return $object
+}
+
+# Writes the block's DEF and GDS in folder and runs the GDS antenna check;
+# returns the number of nets over the limit and the report's path
+proc run_antenna_gds {folder} {
+    file mkdir $folder
+    write_def $folder/antenna.def
+    exec env $::env(PYTHON_EXE) flow/scripts/stream_gds.py $folder/antenna.def $folder/antenna.gds >@ stdout 2>@ stderr
+    set report $folder/antenna_gds.txt
+    set status [catch {exec $::env(PYTHON_EXE) scripts/antenna_gds.py $folder/antenna.gds $folder/antenna.def \
+        $::env(TECH_LEF) $report >@ stdout 2>@ stderr} message options]
+    if {$status} {
+        set code [lindex [dict get $options -errorcode] end]
+        if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $code != 1} {
+            error "GDS antenna check failed to run: $message"
+        }
+    }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    if {![regexp {nets over the limit: ([0-9]+)} $text -> over]} { error "$report has no count" }
+    return [list $over $report]
+}
+
+proc add_diodes {needs round record} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+    if {$master eq "NULL"} { error "no master $::env(DIODE_CELL)" }
+    set index 0
+    set diodes {}
+    dict for {pin need} $needs {
+        lassign $need name count layer ratio required
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set net [$block findNet $name]
+        if {$inst eq "NULL" || $net eq "NULL"} { error "no instance or net for $pin on $name" }
+        lassign [$inst getLocation] x y
+        for {set i 0} {$i < $count} {incr i} {
+            set diode [odb::dbInst_create $block $master eco_antenna_${round}_[incr index]]
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            [$diode findITerm DIODE] connect $net
+            lappend diodes $diode
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        puts "ECO antenna: $count $::env(DIODE_CELL) on $name beside $pin ($layer $ratio against $required)"
+        puts $record "round $round: $count diodes on $name beside $pin ($layer side-area ratio $ratio against $required)"
+    }
+    global_connect
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    # The net keeps the guides of its last route, and the detailed route
+    # follows them, so a diode outside them comes out again
+    set removed 0
+    foreach diode $diodes {
+        set net [[$diode findITerm DIODE] getNet]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        set box [$diode getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set inside 0
+        foreach guide [$net getGuides] {
+            set area [$guide getBox]
+            if {$x >= [$area xMin] && $x <= [$area xMax] && $y >= [$area yMin] && $y <= [$area yMax]} { set inside 1 }
+        }
+        if {!$inside} {
+            puts "ECO antenna: [$diode getName] stands outside the guides of [$net getName], taken out"
+            puts $record "round $round: [$diode getName] outside the guides of [$net getName], taken out"
+            odb::dbInst_destroy $diode
+            incr removed
+        }
+    }
+    puts "ECO antenna round $round: [expr {[llength $diodes] - $removed}] diodes on [dict size $needs] pins, $removed outside the guides"
+}
+
