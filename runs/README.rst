@@ -700,5 +700,16 @@ otherwise; area is the standard-cell area without fill.
      - 0 markers
      - 444,976 (A), 444,890 (B)
 
+   * - :doc:`closure_o` (run r17: the cell LEF copy, from an empty
+       build folder)
+     - 9fb2b89
+     - revision B's timing ECO stages; stopped in the antenna stage
+     -
+     -
+     -
+     -
+     - 0 markers (detailed route)
+     -
+
 Records without layout: :doc:`model_accuracy` (the model against the
 specification) and :doc:`mutants` (bench, coverage and mutants).

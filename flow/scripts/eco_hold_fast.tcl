@@ -106,7 +106,7 @@ proc scan_hold_phase {} {
         puts "ECO scan hold: no scan input below zero"
     }
     # The GDS antenna check (scripts/antenna_gds.py) reads the metal and
-    # gates of every cell and SRAM, and its side areas ran 5 to 9% over
+    # gates of every cell and SRAM, and its ratios ran up to 9% over
     # check_antennas' on run r17's detailed route (runs/closure_o.rst)
     set gds [run_antenna_gds $reports/$::env(ECO_NAME)_gds]
     puts $record "nets over the limit in the GDS antenna check before the last session: [lindex $gds 0]"
